@@ -1,0 +1,144 @@
+Azurite-AME microarchitecture
+=============================
+
+The block is built from the units below, one module per file in ``rtl/``. This
+document gives the signals between the units, so that each unit can be built
+and tested on its own. All units run on ``clk`` (or a gated copy of it) with
+the core domain's synchronous, active-low logic reset ``rst_n``, except the
+ring node, which runs on ``ring_clk``.
+
+Units
+-----
+
+======================== ===================================================================
+Module                   Function
+======================== ===================================================================
+``azurite_ame``          top: ports, reset synchronizers, clock gates, stores, wiring
+``ame_west_port``        descriptor, reference and original input registers, ping-pong fill
+``ame_sequencer``        CU start, passes, stop rule, vector update, result
+``ame_vector_stage``     window offset, subblock vectors, subblock issue
+``ame_reference_fetch``  reference read addresses, capture, sample selection with clamping
+``ame_interpolator``     horizontal and vertical 6-tap filters, prediction writes
+``ame_reference_store``  eight reference wrappers, write from the west port, bank select
+``ame_original_store``   eight original wrappers, write from the west port, bank select
+``ame_prediction_store`` four prediction wrappers, port arbitration, slot tracking
+``ame_gradient``         prediction and original reads, Sobel gradients, error, regressors
+``ame_accumulator``      27 products a lane, 40-bit sums, cost
+``ame_solver``           normalization, reciprocal, Gauss-Jordan elimination, vector update
+``ame_east_port``        result register, prediction drain
+``ame_ring_node``        ring frames, hop count, answers, ring end of the crossing
+``ame_register_block``   core end of the crossing, registers
+``ame_mbist``            March C- sequencer, BIST select register and buffer
+``ame_sram_wrapper``     one macro with its input register, BIST multiplexer, capture, comparator
+``ame_reset_sync``       three-stage reset synchronizer with a test bypass
+``ame_sync``             bit synchronizer
+``ame_clock_gate``       ICG cell wrapper
+======================== ===================================================================
+
+Common conventions
+------------------
+
+* A vector of per-macro fields is packed with macro 0 in the low bits, so macro
+  ``m``'s address is ``addr[8m + 7 : 8m]``.
+* A read issued to a wrapper in cycle ``t`` is in its capture register
+  (``rdata``) in cycle ``t + 3``. The reference and original stores add one
+  register after the bank multiplexer, so their data arrives in cycle ``t + 4``.
+* A pulse is high for exactly one cycle.
+* Each gated unit has an output ``clock_enable``, which is high in every cycle
+  at the end of which any of its registers must change. The top ORs it with the
+  domain's reset and drives the unit's clock through ``ame_clock_gate``.
+  ``clock_enable`` may depend on the unit's own registers and inputs.
+
+CU parameters
+-------------
+
+The sequencer holds these for the running CU and drives them to every unit.
+
+=================== ====== ==========================================================
+Signal              Width  Meaning
+=================== ====== ==========================================================
+``cu_width_code``   2      W = 16 << code (0 to 2)
+``cu_height_code``  2      H = 16 << code
+``cu_model6``       1      6-parameter model
+``cu_base_slot``    8      prediction slot of subblock 0
+``cu_bank``         1      ping-pong half of the reference and original stores
+``cu_first_pass``   1      the pass is the CU's first
+``cu_solve``        1      the pass ends with a solve (0 on the fourth pass)
+``cu_v0x`` ... ``cu_v2y`` 16 each  vectors of this pass
+=================== ====== ==========================================================
+
+``pass_start`` is a pulse that starts a pass. The parameters are stable from
+that cycle until the pass ends.
+
+Front end (vector stage, fetch, interpolator)
+---------------------------------------------
+
+=========================== ====== ===== ===============================================================
+Signal                      Width  Dir   Meaning
+=========================== ====== ===== ===============================================================
+``next_slot``               8      out   prediction slot of the next subblock to issue
+``issue_enable``            1      in    slot ``next_slot`` may be written; issue only while it is high
+``ref_read_valid``          1      out   read the four macros of bank ``cu_bank``
+``ref_read_addr``           32     out   address for each macro
+``ref_read_data``           480    in    word of each macro, four cycles after the request
+``pred_write_valid``        1      out   write one prediction word (at most one a cycle)
+``pred_write_row``          2      out   subblock row, which is the macro
+``pred_write_slot``         8      out   slot
+``pred_write_data``         56     out   four 14-bit samples, column 0 in the low bits
+``sb_written``              1      out   pulse: all four rows of the next subblock (raster order) are written
+``front_idle``              1      out   no subblock of the pass is in flight or left to issue
+=========================== ====== ===============================================================
+
+The vector stage computes ``ox`` and ``oy`` on the first pass of a CU and holds
+them for its later passes.
+
+Back end (gradient, accumulators, solver)
+-----------------------------------------
+
+=========================== ====== ===== ===============================================================
+Signal                      Width  Dir   Meaning
+=========================== ====== ===== ===============================================================
+``sb_written``              1      in    from the front end
+``pred_read_valid``         4      out   read request on each prediction macro
+``pred_read_slot``          32     out   slot for each macro
+``pred_read_grant``         4      in    the request is taken this cycle (no write to that macro)
+``pred_read_data``          224    in    each macro's capture register, three cycles after a granted request
+``orig_read_valid``         1      out   read the four original macros of bank ``cu_bank``
+``orig_read_addr``          8      out   subblock index, which is the address in every macro
+``orig_read_data``          256    in    word of each macro, four cycles after the request
+``pass_done``               1      out   pulse: the pass's sums are complete, and so is its solve if ``cu_solve``
+``pass_cost``               27     out   sum of ``|16 O - P|``, valid with ``pass_done``
+``update_zero``             1      out   every used update component is zero
+``update_dv0x`` ... ``dv2y`` 16 each out  update of each vector component, valid with ``pass_done``
+=========================== ====== ===== ===============================================================
+
+A pending prediction read request holds until it is granted. The gradient stage
+raises ``pred_read_valid`` only for a subblock whose neighbours below are
+written (counted by ``sb_written``) or which lies in the CU's last subblock row.
+
+Prediction store
+----------------
+
+The store takes the front end's writes first, then the gradient's reads, then
+the drain's reads, on each macro separately. ``issue_enable`` is high when
+``next_slot`` holds no undrained prediction of an older CU. The drain reads
+slots in order from the oldest undrained slot up to the end of the region of
+the last finished CU.
+
+MBIST
+-----
+
+=========================== ====== ===== ===============================================================
+Signal                      Width  Dir   Meaning
+=========================== ====== ===== ===============================================================
+``bist_request``            1      in    pulse from the register block
+``block_idle``              1      in    no CU loaded or running, drain finished, result register empty
+``bist_close``              1      out   close the descriptor port, from the request until done
+``bist_select``             1      out   from ``u_select_buffer``: the wrappers take the BIST command
+``bist_command``            16     out   broadcast command to every wrapper
+``bist_fail``               20     in    sticky fail bit of each wrapper
+``bist_done``               1      out   pulse at the end of the test
+=========================== ====== ===============================================================
+
+The field layout of ``bist_command`` is private to ``ame_mbist`` and
+``ame_sram_wrapper``.
