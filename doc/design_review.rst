@@ -1,0 +1,118 @@
+Azurite-AME design review
+=========================
+
+The plan was reviewed against the statement of work before design work began,
+and the specification was then read again for faults of its own. Each row gives
+a failing case that the reviewer worked through, its severity, the fix that is
+now in the specification or the design, and the test or run that covers it.
+R1 to R11 are the findings on the plan. C1 to C4 are the cases of a second
+reading of the plan. S1 to S4 are faults found in the first draft of the
+specification's arithmetic and fetch.
+
+Bench runs are named by their plusargs (``test=...``) and are listed in the
+test plan (Azurite-AME testbench plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Latency counted from engine start. Two 64x64 four-pass CUs fed as fast as ready allows: the second result leaves 17,324 cycles after its last beat, against 9,222.
+     - high
+     - The final reference and original beats wait for the engine, so the last input beat is the CU's start. The descriptor comes first.
+     - ``test=workload`` checks every CU against N(WH/2 + 256) + 6 from its last accepted beat and prints ``cu64_cycles``.
+   * - R2
+     - One prediction region with in-order drain. A 64x64 CU, then two 16x16 CUs: the third CU's first write waits about 220 cycles for an undrained slot and its result is late.
+     - high
+     - The prediction store is a circular buffer of 256 slots, each CU's region after the previous one. Only a write to an undrained slot stalls.
+     - ``test=sequence`` (64x64, 16x16, 16x16, 32x16, every bound checked) and ``test=sequence_stall`` (``pred_ready`` held low: stall, no overwrite).
+   * - R3
+     - Four-pass stop. The result carries v4 + d4 with the cost and prediction of v4.
+     - medium
+     - The fourth pass applies no update and skips its solve. The result carries the vectors the last pass predicted with.
+     - The model's ``workload`` case and ``test=workload`` compare result vectors and drained prediction of every four-pass CU.
+   * - R4
+     - BIST start with a CU half loaded and a drain stalled. March C- overwrites both with no error.
+     - medium
+     - A request closes the descriptor port and waits until the block is empty and drained. Every store is empty afterwards.
+     - ``test=bist_traffic``.
+   * - R5
+     - Toggle crossing after a reset of one domain. After an odd number of transfers both toggles are 1, and a core reset alone reruns the held command.
+     - high
+     - Both ends of the crossing are reset by either reset, each synchronized into its own domain. A command in flight across a core reset is answered with status 2.
+     - ``test=reset_core`` and ``test=reset_ring`` (odd and even transfer counts, command in flight, access in the first cycle after release).
+   * - R6
+     - Synchronous reset behind a closed clock gate. A drain stalled by ``pred_ready`` keeps its valid through a reset.
+     - high
+     - Every stage clock gate is forced open while its domain is in reset.
+     - ``test=reset_core`` under east backpressure, and the four-state reset simulation.
+   * - R7
+     - A port takes a transfer at the edge where its logic enters reset.
+     - medium
+     - Three-stage synchronous reset. The second stage closes the ports one cycle before the third resets the logic.
+     - ``test=reset_ports`` asserts each reset with valid and ready high on every port.
+   * - R8
+     - Channel rows beside macros get no well taps, and the upper rows of a tall channel lie beyond the 30 um tap distance.
+     - high
+     - The floorplan script places a tap in every channel row.
+     - The floorplan check counts taps per channel row, and the early sign-off run judges the tap rule.
+   * - R9
+     - Cell count and area were underestimated, and the lane count was ambiguous.
+     - medium
+     - Per-unit estimate in the plan. The outline follows the first synthesis, and two lanes stay if the count is confirmed high.
+     - First synthesis, per-unit counts in the run records.
+   * - R10
+     - The prediction stacks break the flush rule and have no height margin.
+     - medium
+     - The lower macro of each stack is exempt from the flush rule, and the stack keeps both halos clear.
+     - The floorplan check knows the exemption and checks every halo.
+   * - R11
+     - The SDC names the BIST select pin by a fixed hierarchical path that a flat netlist may spell differently.
+     - low
+     - The constraints find the pin by query.
+     - The early sign-off run in CI, in ``func`` and ``mbist``.
+   * - C1
+     - A legal four-cycle core reset (4.02 ns) with the ring request toggle at 1. The core end is running again before the ring end, which samples every 4 ns, has cleared, so it repeats the old command, and a pulse this short can also be missed by the ring end.
+     - high
+     - Each reset pin must be held at least 20 ns (five ``ring_clk`` periods), so both ends of the crossing see the reset before either leaves it.
+     - ``test=reset_core`` applies the 20 ns minimum at several phases with the request toggle at 1 and checks that no command runs twice.
+   * - C2
+     - Nothing gave the size or the position of the reference window. A 16x16 CU with a 48x48 window hangs a block that waits for 1,024 beats, and a window around the undisplaced CU makes every fetch clamp.
+     - high
+     - The window is W + 32 by H + 64 samples, sent in rows of whole 12-sample words, and lies around the CU displaced by the integer part of its initial centre vector.
+     - Every bench case sends exactly the specified beat count. ``edges`` holds initial vectors of 100 pel and more.
+   * - C3
+     - A unit's answer with hop count 0 is consumed by the next unit as a command, and an answer can collide with a passing frame on a ring without ready.
+     - medium
+     - Header bit 7 marks answers, which every unit forwards unchanged. The controller keeps one command outstanding on the ring. A frame that still arrives during an answer is dropped and counted.
+     - ``test=ring`` with a second unit modelled downstream in the bench.
+   * - C4
+     - No rule for a zero or near-zero pivot. A 6-parameter CU with only vertical edges has three zero rows, and a constant diagonal ramp leaves a rounding residue as pivot.
+     - medium
+     - A pivot below 1024 (after normalization to 24 bits) skips its unknown, whose update is zero.
+     - The ``degenerate`` case (flat, vertical edges only, constant ramp) in the model and the bench.
+   * - S1
+     - 4-parameter regressors scaled by W overflow the 40-bit sums when H > W. At W = 16, H = 64, ``(Gx y) >> 4`` reaches 2^15 and 1,024 products of 2^30 exceed 2^39.
+     - high
+     - Both position terms are scaled by ``2^(max(log2W, log2H) + 1)``, which keeps every regressor within 14 bits.
+     - The model's width checks over extreme content, and the ``sizes`` case with 16x64 and 64x16 CUs.
+   * - S2
+     - The error ``16 O - P`` needs 15 bits, and a 64x64 CU of extreme content brings ``sum e phi`` to 2^39, the edge of a 40-bit sum.
+     - medium
+     - The sums take ``E = e >> 1``, and the vector update doubles the solution.
+     - The model's width checks.
+   * - S3
+     - A pivot just above the threshold gives an update of hundreds of pel, so the next pass predicts from the clamped window edge.
+     - low
+     - Each update component is limited to 256 (16 pel) per pass.
+     - The ``degenerate`` and ``edges`` cases.
+   * - S4
+     - At the top edge, rows ``Y0 - 2`` and ``Y0 - 1`` both clamp to row 0. Fetching clamped rows in pairs then reads one macro twice in a cycle.
+     - medium
+     - The fetch reads aligned row pairs and clamps the pair index, so each cycle reads each macro once.
+     - The ``edges`` case, and the front-end unit test of vectors that clamp on every edge.
