@@ -85,7 +85,7 @@ where ``>>`` is an arithmetic shift (floor) and ``clamp16`` limits to
 [-32768, 32767]. A subblock whose top-left sample is ``(xs, ys)`` uses the
 point ``(xs + 2, ys + 2)``. The initial centre vector uses ``(W/2, H/2)`` with
 the descriptor's vectors, and gives ``ox = mvcx >> 4`` and ``oy = mvcy >> 4``.
-These stay fixed for the whole CU. Intermediate values need 30 bits.
+These stay fixed for the whole CU. Intermediate values need 27 bits.
 
 Subblocks are issued in raster order, at most one every 8 cycles.
 
@@ -167,8 +167,8 @@ Accumulation
 
 Over all samples of the CU the accumulators form, in 40-bit two's complement,
 the upper triangle of ``M = sum phi phi^T`` (21 sums, or 10) and
-``r = sum E phi`` (6 sums, or 4). No sum can overflow, since each product is
-below 2^26 in magnitude and a CU has at most 4096 samples. The cost of the pass
+``r = sum E phi`` (6 sums, or 4). No sum can overflow, since each product is at
+most 2^26 in magnitude and a CU has at most 4096 samples. The cost of the pass
 is ``sum |e|`` (27 bits). The sums are order independent, so the accumulation
 order is free.
 
@@ -237,7 +237,7 @@ the CU ends with no solve.
 Cycle budget
 ------------
 
-A W x H CU with N passes leaves its result at most ``N(WH/2 + 256) + 6`` cycles
+A W x H CU with N passes leaves its result at most ``N(W H / 2 + 256) + 6`` cycles
 after its last input beat. With both east ready inputs held high, every CU
 meets this bound, back to back. The worst pass overhead is at W = 64, where the
 gradient stage trails the interpolator by one subblock row.
@@ -246,7 +246,7 @@ gradient stage trails the interpolator by one subblock row.
 Per-pass step at W = 64, LANES = 2                      Cycles
 ======================================================= ==========
 Start to first prediction write (vector, fetch, filters) 16
-Interpolation, one 4x4 subblock per 8 cycles             WH/2
+Interpolation, one 4x4 subblock per 8 cycles             W H / 2
 Gradient tail (one subblock row, 2W + 8)                 136
 Gradient and accumulator pipeline                        14
 Solver, 6-parameter (none on the fourth pass)            76

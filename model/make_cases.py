@@ -1,0 +1,255 @@
+#!/usr/bin/env python3
+# Azurite-AME test case generator
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from ame_model import (Descriptor, Ramp, Texture, make_original, make_window, original_beats,
+                       predict, prediction_beats, reference_beats, run_cu, window_offset)
+
+CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+SIZE_CODES = {16: 0, 32: 1, 64: 2}
+
+
+class Flat:
+    def __init__(self, level):
+        self.level = level
+
+    def value(self, x, y):
+        return self.level
+
+
+class Cu:
+    """One CU of a case: its descriptor, its content and the motion of its original."""
+
+    def __init__(self, width, height, six, initial, true=None, picture=None, position=(160, 96),
+                 noise=0.5, seed=1, original=None, width_code=None, expect=None):
+        code = SIZE_CODES[width] if width_code is None else width_code
+        if not six:
+            initial = list(initial[:4]) + list(initial[4:] or [0, 0])
+        self.desc = Descriptor(code, SIZE_CODES[height], six, initial)
+        self.true = list(initial) if true is None else list(true)
+        if len(self.true) == 4:
+            self.true += [0, 0]
+        self.picture = picture if picture is not None else Texture(seed)
+        self.position = position
+        self.noise = noise
+        self.seed = seed
+        self.original = original
+        self.expect = expect or {}
+
+    def build(self):
+        window = make_window(self.desc, self.picture, self.position, self.noise, 1000 + self.seed)
+        if self.original == "prediction":
+            original = original_from_prediction(self.desc, window)
+        else:
+            original = make_original(self.desc, self.picture, self.position, self.true,
+                                     self.noise, 2000 + self.seed)
+        return window, original
+
+
+def original_from_prediction(desc, window):
+    """Round the prediction at the initial vectors back to 10 bits, so that it is the original."""
+    vectors = list(desc.vectors) if desc.six_parameter else list(desc.vectors[:4]) + [0, 0]
+    ox, oy = window_offset(desc)
+    prediction, _, _ = predict(desc, window, vectors, ox, oy)
+    return [[min((value + 8) >> 4, 1023) for value in row] for row in prediction]
+
+
+# Case definitions
+
+def smoke():
+    return [
+        Cu(16, 16, False, [20, -12, 26, -8], [34, -26, 42, -22], seed=11),
+        Cu(32, 16, True, [-18, 9, -10, 12, -20, 4], [-30, 20, -20, 26, -34, 12], seed=12),
+    ]
+
+
+def sizes():
+    cus = []
+    index = 0
+    for height in (16, 32, 64):
+        for width in (16, 32, 64):
+            six = index % 2 == 1
+            base = [6 * index - 20, 14 - 5 * index]
+            initial = base + [base[0] + 8, base[1] - 6] + ([base[0] - 5, base[1] + 9] if six else [37, -41])
+            true = [initial[0] + 13, initial[1] - 9, initial[2] + 20, initial[3] - 2,
+                    initial[4] + 6, initial[5] - 15]
+            cus.append(Cu(width, height, six, initial, true, seed=20 + index,
+                          position=(100 + 40 * index, 60 + 24 * index)))
+            index += 1
+    return cus
+
+
+def workload():
+    cus = []
+    for index in range(4):
+        six = index % 2 == 0
+        initial = [0, 0, 0, 0, 0, 0]
+        true = [56 - 12 * index, -44 + 10 * index, 80 - 9 * index, -30, 40, -66 + 7 * index]
+        cus.append(Cu(64, 64, six, initial, true, seed=40 + index, noise=2.0,
+                      picture=Texture(40 + index, shortest=7.0, longest=20.0),
+                      position=(300 + 80 * index, 200), expect={"passes": 4, "nonzero": 3}))
+    return cus
+
+
+def sequence():
+    return [
+        Cu(64, 64, True, [8, 4, 12, 2, 6, 10], [20, -6, 30, -4, 10, 20], seed=51),
+        Cu(16, 16, False, [-4, 6, 0, 8], [10, -4, 14, -2], seed=52),
+        Cu(16, 16, True, [12, -8, 14, -6, 10, -4], [24, -14, 22, -10, 20, -6], seed=53),
+        Cu(32, 16, False, [2, 2, 6, -2], [-12, 14, -6, 10], seed=54),
+    ]
+
+
+def edges():
+    return [
+        # zoom out, fetches beyond every side of the window
+        Cu(64, 64, True, [1600, -1700, 2600, -1700, 1600, -400],
+           [1620, -1690, 2610, -1720, 1590, -420], seed=61),
+        Cu(32, 32, False, [-1800, 1650, -200, 1650], [-1790, 1660, -190, 1640], seed=62),
+
+        # zoom in, each side's subblocks fetch beyond the opposite side
+        Cu(16, 64, True, [-2000, 1900, -3600, 1900, -2000, -1500], [-1990, 1880, -3610, 1890, -2020, -1480],
+           seed=63),
+
+        # rotation by about 70 degrees
+        Cu(64, 16, False, [2100, 2100, 2100, 5100], [2110, 2090, 2120, 5110], seed=64),
+
+        # translation of more than 100 pel
+        Cu(16, 16, True, [-1600, -1700, -1600, -1700, -1600, -1700],
+           [-1660, -1640, -1660, -1640, -1660, -1640], seed=65, position=(4000, 3000)),
+
+        # vectors at the 16-bit limits
+        Cu(16, 16, True, [32000, -32000, 32767, -32000, 32767, -32768],
+           [32100, -32100, 32800, -32080, 32820, -32800], seed=66, position=(300, 2300)),
+        Cu(32, 16, False, [-32700, 32700, -32000, 32760], [-32800, 32800, -32100, 32860], seed=68),
+
+        # width code 3 is taken as 64
+        Cu(64, 16, False, [-1700, 1610, -1690, 1600], [-1690, 1600, -1680, 1590], seed=67, width_code=3),
+    ]
+
+
+def degenerate():
+    return [
+        # flat content
+        Cu(32, 32, True, [10, 4, 14, 2, 8, 6], [20, -4, 20, -4, 20, -4], picture=Flat(437), seed=71,
+           noise=0.0, expect={"passes": 1}),
+        Cu(16, 32, False, [10, 4, 14, 2], [20, -4, 20, -4], picture=Flat(12), seed=72, noise=0.0,
+           expect={"passes": 1}),
+
+        # vertical edges only
+        Cu(32, 16, True, [3, 5, 7, 5, 3, 9], [15, 5, 22, 5, 15, 9],
+           picture=Texture(73, vertical_only=True), seed=73, noise=0.0),
+        Cu(16, 16, False, [3, 5, 7, 5], [15, 5, 19, 5], picture=Texture(74, vertical_only=True),
+           seed=74, noise=0.0),
+
+        # constant-gradient ramps
+        Cu(32, 32, True, [6, -6, 8, -6, 6, -2], [18, -2, 20, -2, 18, 2],
+           picture=Ramp(3, 1, (176, 112)), seed=75, noise=0.0),
+        Cu(32, 32, False, [6, -6, 8, -6], [18, -2, 20, -2], picture=Ramp(3, 1, (176, 112)),
+           seed=76, noise=0.0),
+    ]
+
+
+def zero_first():
+    return [
+        Cu(32, 32, False, [48, -32, 48, -32], seed=81, noise=0.0, expect={"passes": 1}),
+        Cu(16, 32, True, [37, -21, 45, -15, 31, -9], seed=82, noise=0.0, original="prediction",
+           expect={"passes": 1}),
+        Cu(64, 16, False, [-19, 27, -11, 33], seed=83, noise=0.0, original="prediction",
+           expect={"passes": 1}),
+    ]
+
+
+CASES = {
+    "smoke": smoke,
+    "sizes": sizes,
+    "workload": workload,
+    "sequence": sequence,
+    "edges": edges,
+    "degenerate": degenerate,
+    "zero_first": zero_first,
+}
+
+
+# File writing
+
+def write_lines(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def write_case(name, cus, directory):
+    folder = os.path.join(directory, name)
+    os.makedirs(folder, exist_ok=True)
+    descriptors, references, originals, results, predictions = [], [], [], [], []
+    problems = []
+    print("case %s" % name)
+    for index, cu in enumerate(cus):
+        window, original = cu.build()
+        result = run_cu(cu.desc, window, original)
+        descriptors.append(cu.desc.word())
+        references.extend(reference_beats(cu.desc, window))
+        originals.extend(original_beats(cu.desc, original))
+        results.append(result.word())
+        predictions.extend(prediction_beats(cu.desc, result.prediction))
+
+        nonzero = sum(1 for record in result.trace["passes"] if record.get("update_zero") is False)
+        stats = result.stats
+        clamped = "clamped L%d R%d T%d B%d mv%d upd%d" % (stats["left"], stats["right"], stats["top"],
+                                                      stats["bottom"], stats["mv_clamped"],
+                                                      stats.get("update_clamped", 0))
+        model = "6-param" if cu.desc.six_parameter else "4-param"
+        print("  CU %d %dx%d %s passes %d non-zero updates %d bound %d cycles" % (
+            index, cu.desc.width, cu.desc.height, model, result.passes, nonzero, result.latency_bound()))
+        print("        vectors %s to %s, true %s" % (cu.desc.vectors, result.vectors, cu.true))
+        if any(stats[side] for side in ("left", "right", "top", "bottom")) or stats["mv_clamped"]:
+            print("        clamped fetches left %d right %d top %d bottom %d, clamp16 vectors %d updates %d" % (
+                stats["left"], stats["right"], stats["top"], stats["bottom"], stats["mv_clamped"],
+                stats.get("update_clamped", 0)))
+        skipped = [record["skipped"] for record in result.trace["passes"] if "skipped" in record]
+        if any(skipped):
+            print("        skipped pivots per solve %s" % skipped)
+        if "passes" in cu.expect and result.passes != cu.expect["passes"]:
+            problems.append("CU %d ran %d passes, expected %d" % (index, result.passes, cu.expect["passes"]))
+        if "nonzero" in cu.expect and nonzero < cu.expect["nonzero"]:
+            problems.append("CU %d has %d non-zero updates, expected %d" % (index, nonzero, cu.expect["nonzero"]))
+
+    write_lines(os.path.join(folder, "info.hex"),
+                [len(descriptors), len(references), len(originals), len(predictions)], 8)
+    write_lines(os.path.join(folder, "desc.hex"), descriptors, 32)
+    write_lines(os.path.join(folder, "ref.hex"), references, 32)
+    write_lines(os.path.join(folder, "orig.hex"), originals, 16)
+    write_lines(os.path.join(folder, "result.hex"), results, 32)
+    write_lines(os.path.join(folder, "pred.hex"), predictions, 32)
+    with open(os.path.join(folder, "README.txt"), "w") as handle:
+        handle.write("Generated by model/make_cases.py, regenerate with: python3 model/make_cases.py %s\n" % name)
+    for problem in problems:
+        print("  ERROR %s" % problem)
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the Azurite-AME test cases")
+    parser.add_argument("cases", nargs="*", help="case names (all by default)")
+    parser.add_argument("--out", default=CASES_DIRECTORY)
+    arguments = parser.parse_args()
+    names = arguments.cases or list(CASES)
+    problems = []
+    for name in names:
+        problems += write_case(name, CASES[name](), arguments.out)
+    total = 0
+    for name in names:
+        folder = os.path.join(arguments.out, name)
+        total += sum(os.path.getsize(os.path.join(folder, item)) for item in os.listdir(folder))
+    print("make_cases: %d bytes written, %s" % (total, "done" if not problems else "%d problems" % len(problems)))
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
