@@ -112,7 +112,23 @@ Signal                      Width  Dir   Meaning
 ``update_dv0x`` ... ``dv2y`` 16 each out  update of each vector component, valid with ``pass_done``
 =========================== ====== ===== ===============================================================
 
-A pending prediction read request holds until it is granted. The gradient stage
+Inside the back end the gradient stage feeds the accumulators, and the
+accumulators feed the solver.
+
+=========================== ====== ===================== ==============================================
+Signal                      Width  From, to              Meaning
+=========================== ====== ===================== ==============================================
+``sample_valid``            1      gradient, accumulator two samples' terms are valid
+``sample_last``             1      gradient, accumulator the last samples of the pass
+``sample_phi``              168    gradient, accumulator regressors, lane ``l`` term ``t`` at bit ``84l + 14t``
+``sample_error``            28     gradient, accumulator ``E`` of each lane
+``sample_magnitude``        28     gradient, accumulator ``|e|`` of each lane
+``sums_valid``              1      accumulator, solver   the pass's sums are complete
+``sums``                    1080   accumulator, solver   upper triangle of M in row order, then r
+=========================== ====== ===================== ==============================================
+
+``pass_cost`` comes from ``ame_accumulator``, and ``pass_done`` and the
+updates from ``ame_solver``. A pending prediction read request holds until it is granted. The gradient stage
 raises ``pred_read_valid`` only for a subblock whose neighbours below are
 written (counted by ``sb_written``) or which lies in the CU's last subblock row.
 
