@@ -178,12 +178,18 @@ Address Name            Access Fields
 0x03    ``BIST_FAIL``   R      bits 19:0, one sticky fail bit a macro (below)
 0x04    ``BIST_CYCLES`` R      clk cycles from the first BIST access to done
 0x05    ``CU_COUNT``    R      results sent since the core reset, modulo 2^32
-0x06    ``RING_STATUS`` R      bits 7:0 frames dropped during answers, bits 15:8
-                               commands dropped by a core reset, both since the ring reset
+0x06    ``RING_STATUS`` R      bits 7:0 frames dropped (during an answer, or a command
+                               while one is held), bits 15:8 commands dropped by a core
+                               reset, both saturating at 255 and cleared by the ring reset
 ======= =============== ====== ========================================================
 
 A write to a read-only register or an unknown address changes nothing and is
-answered with status 1. Fail bits 0 to 3 are reference bank A macros 0 to 3,
+answered with status 1. Answers with status 1 or 2 echo the command's data
+bytes, except that a read answered with status 1 returns 0. ``RING_STATUS`` is
+kept in the ring domain, but a read of it while the core is in reset is
+answered with status 2 like any other.
+
+Fail bits 0 to 3 are reference bank A macros 0 to 3,
 4 to 7 bank B, 8 to 15 the original store in the same order, and 16 to 19 the
 prediction macros 0 to 3.
 
@@ -195,16 +201,20 @@ BIST is requested or running changes nothing.
 Resets
 ------
 
-Each reset pin must stay low for at least 20 ns. From the second cycle after
-``rst_n`` falls, ``desc_ready``, ``ref_ready``, ``orig_ready``,
+Each reset pin must stay low for at least 20 ns. From the third rising edge
+after ``rst_n`` falls, ``desc_ready``, ``ref_ready``, ``orig_ready``,
 ``result_valid`` and ``pred_valid`` are low, and they stay low until three
 cycles after it rises. Every CU, result and prediction in the block is then
 gone, and the first descriptor after the reset starts the prediction store at
 slot 0. A core reset also aborts a BIST and clears its status and fail bits.
 
-A ring reset clears the ring node: ``ring_out_frame`` is low from the second
-``ring_clk`` cycle after ``ring_rst_n`` falls, a frame in the node is lost, and
-frames arriving during the reset are ignored. The core keeps running.
+A ring reset clears the ring node: ``ring_out_frame`` is low from the third
+rising ``ring_clk`` edge after ``ring_rst_n`` falls, a frame in the node is
+lost, and frames arriving during the reset are ignored. A frame whose header
+arrives before the third ``ring_clk`` edge after ``ring_rst_n`` rises is
+ignored too. The core keeps running. A ring reset can cut an answer that is
+leaving, and a command that was in flight may still have been carried out in
+the core with no answer.
 
 A command in flight when the core domain is reset is answered with status 2,
 and so is a command that arrives while the core is in reset.

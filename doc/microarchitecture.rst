@@ -141,8 +141,8 @@ the drain's reads, on each macro separately. ``issue_enable`` is high when
 slots in order from the oldest undrained slot up to the end of the region of
 the last finished CU.
 
-MBIST
------
+MBIST and register ring
+-----------------------
 
 =========================== ====== ===== ===============================================================
 Signal                      Width  Dir   Meaning
@@ -151,10 +151,19 @@ Signal                      Width  Dir   Meaning
 ``block_idle``              1      in    no CU loaded or running, drain finished, result register empty
 ``bist_close``              1      out   close the descriptor port, from the request until done
 ``bist_select``             1      out   from ``u_select_buffer``: the wrappers take the BIST command
-``bist_command``            16     out   broadcast command to every wrapper
-``bist_fail``               20     in    sticky fail bit of each wrapper
+``bist_command``            13     out   broadcast command to every wrapper
+``bist_running``            1      out   the test is running
+``bist_cycles``             14     out   cycles from the first BIST access to done
 ``bist_done``               1      out   pulse at the end of the test
-=========================== ====== ===============================================================
+=========================== ====== ===== ===============================================================
 
-The field layout of ``bist_command`` is private to ``ame_mbist`` and
+The 20 sticky fail bits of the wrappers go to the register block. The field
+layout of ``bist_command`` is private to ``ame_mbist`` and
 ``ame_sram_wrapper``.
+
+The ring node and the register block meet at a request and acknowledge toggle
+pair. The ring end holds the request toggle, the write flag, the address and
+the write data. The core end holds the acknowledge toggle, the status
+(dropped, unknown address) and the read data. Each side takes the other's
+fields only after it has seen the other's toggle change through ``ame_sync``.
+The ring node serves ``RING_STATUS`` itself from ring-domain counters.
