@@ -90,7 +90,15 @@ Signal                      Width  Dir   Meaning
 =========================== ====== ===============================================================
 
 The vector stage computes ``ox`` and ``oy`` on the first pass of a CU and holds
-them for its later passes.
+them for its later passes. ``issue_enable`` is used in the cycle in which it is
+given, so it must depend on the registered ``next_slot`` alone. ``sb_written``
+is high in the cycle of the subblock's row 3 write. ``front_idle`` is a
+register: it falls in the cycle after ``pass_start`` and rises in the cycle
+after the pass's last ``sb_written``. When the first word of a fetch is the last
+word of a row, the second read is unused and its address stays inside the row
+pair. Inside the front end the vector stage hands ``subblock_*`` to the fetch,
+and the fetch hands ``taps_*`` (two rows of nine samples a cycle, with the
+phases) to the interpolator.
 
 Back end (gradient, accumulators, solver)
 -----------------------------------------
