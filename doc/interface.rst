@@ -201,15 +201,17 @@ BIST is requested or running changes nothing.
 Resets
 ------
 
-Each reset pin must stay low for at least 20 ns. From the third rising edge
-after ``rst_n`` falls, ``desc_ready``, ``ref_ready``, ``orig_ready``,
-``result_valid`` and ``pred_valid`` are low, and they stay low until three
-cycles after it rises. Every CU, result and prediction in the block is then
-gone, and the first descriptor after the reset starts the prediction store at
-slot 0. A core reset also aborts a BIST and clears its status and fail bits.
+Each reset pin must stay low for at least 20 ns. A transfer may still complete
+at the first three rising ``clk`` edges at which ``rst_n`` is low. From the
+fourth such edge, ``desc_ready``, ``ref_ready``, ``orig_ready``,
+``result_valid`` and ``pred_valid`` are low, and no transfer completes until
+the fifth rising edge after ``rst_n`` rises. Every CU, result and prediction in
+the block is then gone, and the first descriptor after the reset starts the
+prediction store at slot 0. A core reset also aborts a BIST and clears its
+status and fail bits.
 
-A ring reset clears the ring node: ``ring_out_frame`` is low from the third
-rising ``ring_clk`` edge after ``ring_rst_n`` falls, a frame in the node is
+A ring reset clears the ring node: ``ring_out_frame`` is low from the fourth
+rising ``ring_clk`` edge at which ``ring_rst_n`` is low, a frame in the node is
 lost, and frames arriving during the reset are ignored. A frame whose header
 arrives before the third ``ring_clk`` edge after ``ring_rst_n`` rises is
 ignored too. The core keeps running. A ring reset can cut an answer that is

@@ -24,7 +24,8 @@ Module                   Function
 ``ame_prediction_store`` four prediction wrappers, port arbitration, slot tracking
 ``ame_gradient``         prediction and original reads, Sobel gradients, error, regressors
 ``ame_accumulator``      27 products a lane, 40-bit sums, cost
-``ame_solver``           normalization, reciprocal, Gauss-Jordan elimination, vector update
+``ame_solver``           normalization, Gauss-Jordan elimination, vector update
+``ame_reciprocal``       pivot reciprocal, seed table and one Newton step, exact
 ``ame_east_port``        result register, prediction drain
 ``ame_ring_node``        ring frames, hop count, answers, ring end of the crossing
 ``ame_register_block``   core end of the crossing, registers
@@ -139,6 +140,18 @@ Signal                      Width  From, to              Meaning
 updates from ``ame_solver``. A pending prediction read request holds until it is granted. The gradient stage
 raises ``pred_read_valid`` only for a subblock whose neighbours below are
 written (counted by ``sb_written``) or which lies in the CU's last subblock row.
+
+Control path
+------------
+
+The west port tells the sequencer of a CU start (``cu_start`` with the
+``start_*`` fields) once ``engine_free`` allows it. The sequencer gives the
+prediction store each CU's region (``region_start``, ``region_end``) and marks
+its end with ``cu_finish``. The east port takes the result word through
+``result_write`` and ``result_word``, holds the engine with ``result_full``, and
+reports each result sent with ``result_sent``, which ``CU_COUNT`` counts. The
+drain reads the prediction store through ``drain_request``, ``drain_grant``,
+``drain_available``, ``drain_data_valid`` and ``drain_data``.
 
 Prediction store
 ----------------

@@ -1,6 +1,8 @@
 // Normal equation accumulators
 
-module ame_accumulator (
+module ame_accumulator #(
+    parameter int LANES = 2
+) (
     input  logic          clk,
     input  logic          rst_n,
     output logic          clock_enable,
@@ -18,7 +20,6 @@ module ame_accumulator (
     output logic [26:0]   pass_cost
 );
 
-    localparam int LANES    = 2;
     localparam int TERMS    = 6;
     localparam int PRODUCTS = 27;
 

@@ -1,6 +1,8 @@
 // Gradient and error stage
 
-module ame_gradient (
+module ame_gradient #(
+    parameter int LANES = 2
+) (
     input  logic         clk,
     input  logic         rst_n,
     output logic         clock_enable,
@@ -28,7 +30,6 @@ module ame_gradient (
     output logic [27:0]  sample_magnitude
 );
 
-    localparam int LANES = 2;
 
     // CU geometry in subblocks
     logic [3:0]  last_column;

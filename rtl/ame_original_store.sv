@@ -1,0 +1,90 @@
+// Original sample store
+
+module ame_original_store (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic         write_valid,
+    input  logic         write_bank,
+    input  logic [1:0]   write_macro,
+    input  logic [7:0]   write_addr,
+    input  logic [63:0]  write_data,
+
+    input  logic         read_bank,
+    input  logic         orig_read_valid,
+    input  logic [7:0]   orig_read_addr,
+    output logic [255:0] orig_read_data,
+
+    input  logic         bist_select,
+    input  logic [12:0]  bist_command,
+    output logic [7:0]   bist_fail
+);
+
+    logic [2:0]   read_pipe_valid;
+    logic [2:0]   read_pipe_bank;
+    logic [255:0] bank_a_data;
+    logic [255:0] bank_b_data;
+
+    // Place both banks
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+        for (genvar m = 0; m < 4; m++) begin : g_macro
+            logic        write_here;
+            logic        read_here;
+            logic [7:0]  address;
+            logic [63:0] read_word;
+
+            assign write_here = write_valid && (write_bank == b[0]) && (write_macro == m[1:0]);
+            assign read_here  = orig_read_valid && (read_bank == b[0]);
+            assign address    = write_here ? write_addr : orig_read_addr;
+
+            ame_sram_wrapper #(
+                .WIDTH (64)
+            ) u_macro (
+                .clk             (clk),
+                .rst_n           (rst_n),
+                .request_valid   (write_here || read_here),
+                .request_write   (write_here),
+                .request_address (address),
+                .request_data    (write_data),
+                .rdata           (read_word),
+                .bist_select     (bist_select),
+                .bist_command    (bist_command),
+                .bist_fail       (bist_fail[4*b + m])
+            );
+
+            if (b == 0) begin : g_a
+                assign bank_a_data[64*m +: 64] = read_word;
+            end else begin : g_b
+                assign bank_b_data[64*m +: 64] = read_word;
+            end
+        end
+    end
+
+    // Follow each read to its capture
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_pipe_valid <= 3'd0;
+        end else begin
+            read_pipe_valid <= {read_pipe_valid[1:0], orig_read_valid};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_pipe_bank <= {read_pipe_bank[1:0], read_bank};
+    end
+
+    // Select the bank and register the words
+    always_ff @(posedge clk) begin
+        if (read_pipe_valid[2]) begin
+            orig_read_data <= read_pipe_bank[2] ? bank_b_data : bank_a_data;
+        end
+    end
+
+    // Check that a fill never meets a read on one macro
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(write_valid && orig_read_valid && (write_bank == read_bank)));
+        end
+    end
+
+endmodule
