@@ -248,10 +248,10 @@ Per-pass step at W = 64, LANES = 2                      Cycles
 Start to first prediction write (vector, fetch, filters) 16
 Interpolation, one 4x4 subblock per 8 cycles             W H / 2
 Gradient tail (one subblock row, 2W + 8)                 136
-Gradient and accumulator pipeline                        14
+Gradient and accumulator pipeline                        16
 Solver, 6-parameter (none on the fourth pass)            76
-Vector update and restart                                6
-Overhead total, against 256                              248
+Vector update and restart                                7
+Overhead total, against 256                              251
 ======================================================= ==========
 
 The solver therefore has about 76 cycles for a 6 x 6 system. It uses a

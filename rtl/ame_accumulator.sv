@@ -29,6 +29,9 @@ module ame_accumulator #(
     logic [13:0]        magnitude [LANES];
     logic               product_valid;
     logic               product_last;
+    logic [28:0]        pair_sum [PRODUCTS];
+    logic               pair_valid;
+    logic               pair_last;
     logic [39:0]        sum [PRODUCTS];
 
     // Unpack the lanes
@@ -57,15 +60,23 @@ module ame_accumulator #(
         end
     end
 
-    // Add both lanes into each sum
+    // Add the two lanes, then add their sum into each accumulator
+    always_ff @(posedge clk) begin
+        if (product_valid) begin
+            for (int p = 0; p < PRODUCTS; p++) begin
+                pair_sum[p] <= {product[0][p][27], product[0][p]} + {product[1][p][27], product[1][p]};
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (pass_start) begin
             for (int p = 0; p < PRODUCTS; p++) begin
                 sum[p] <= 40'd0;
             end
-        end else if (product_valid) begin
+        end else if (pair_valid) begin
             for (int p = 0; p < PRODUCTS; p++) begin
-                sum[p] <= sum[p] + {{12{product[0][p][27]}}, product[0][p]} + {{12{product[1][p][27]}}, product[1][p]};
+                sum[p] <= sum[p] + {{11{pair_sum[p][28]}}, pair_sum[p]};
             end
         end
     end
@@ -74,12 +85,16 @@ module ame_accumulator #(
         if (!rst_n) begin
             product_valid <= 1'b0;
             product_last  <= 1'b0;
+            pair_valid    <= 1'b0;
+            pair_last     <= 1'b0;
             sums_valid    <= 1'b0;
             pass_cost     <= 27'd0;
         end else begin
             product_valid <= sample_valid;
             product_last  <= sample_valid && sample_last;
-            sums_valid    <= product_valid && product_last;
+            pair_valid    <= product_valid;
+            pair_last     <= product_valid && product_last;
+            sums_valid    <= pair_valid && pair_last;
             if (pass_start) begin
                 pass_cost <= 27'd0;
             end else if (product_valid) begin
@@ -94,6 +109,6 @@ module ame_accumulator #(
         end
     end
 
-    assign clock_enable = pass_start || sample_valid || product_valid || sums_valid;
+    assign clock_enable = pass_start || sample_valid || product_valid || pair_valid || sums_valid;
 
 endmodule

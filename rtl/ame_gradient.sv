@@ -106,6 +106,16 @@ module ame_gradient #(
     logic [13:0] gradient_magnitude [LANES];
     logic [5:0]  gradient_column;
     logic [5:0]  gradient_row [LANES];
+    logic        part_valid;
+    logic        part_last;
+    logic [13:0] part_x [LANES];
+    logic [13:0] part_y [LANES];
+    logic [13:0] part_error [LANES];
+    logic [13:0] part_magnitude [LANES];
+    logic [16:0] part_xx [LANES][2];
+    logic [16:0] part_xy [LANES][2];
+    logic [16:0] part_yx [LANES][2];
+    logic [16:0] part_yy [LANES][2];
     logic        weight_valid;
     logic        weight_last;
     logic [13:0] weight_x [LANES];
@@ -118,6 +128,8 @@ module ame_gradient #(
     logic [20:0] weight_yy [LANES];
     logic [20:0] rotation_a [LANES];
     logic [20:0] rotation_b [LANES];
+    logic [20:0] weight_a [LANES];
+    logic [20:0] weight_b [LANES];
     logic [13:0] phi [LANES][6];
 
     // Derive the CU geometry
@@ -379,28 +391,48 @@ module ame_gradient #(
         gradient_column <= {current_x, column};
     end
 
-    // Multiply the gradients by the sample position
+    // Multiply the gradients by each three-bit half of the sample position
     always_ff @(posedge clk) begin
         for (int l = 0; l < LANES; l++) begin
-            weight_x[l]         <= gradient_x[l];
-            weight_y[l]         <= gradient_y[l];
-            weight_error[l]     <= gradient_error[l];
-            weight_magnitude[l] <= gradient_magnitude[l];
-            weight_xx[l]        <= $signed(gradient_x[l]) * $signed({1'b0, gradient_column});
-            weight_xy[l]        <= $signed(gradient_x[l]) * $signed({1'b0, gradient_row[l]});
-            weight_yx[l]        <= $signed(gradient_y[l]) * $signed({1'b0, gradient_column});
-            weight_yy[l]        <= $signed(gradient_y[l]) * $signed({1'b0, gradient_row[l]});
+            part_x[l]         <= gradient_x[l];
+            part_y[l]         <= gradient_y[l];
+            part_error[l]     <= gradient_error[l];
+            part_magnitude[l] <= gradient_magnitude[l];
+            for (int h = 0; h < 2; h++) begin
+                part_xx[l][h] <= 17'($signed(gradient_x[l]) * $signed({1'b0, gradient_column[3*h +: 3]}));
+                part_xy[l][h] <= 17'($signed(gradient_x[l]) * $signed({1'b0, gradient_row[l][3*h +: 3]}));
+                part_yx[l][h] <= 17'($signed(gradient_y[l]) * $signed({1'b0, gradient_column[3*h +: 3]}));
+                part_yy[l][h] <= 17'($signed(gradient_y[l]) * $signed({1'b0, gradient_row[l][3*h +: 3]}));
+            end
+        end
+    end
+
+    // Join the halves into the products and the rotation sums
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            weight_a[l] = 21'($signed(part_xx[l][0])) + (21'($signed(part_xx[l][1])) <<< 3)
+                        + 21'($signed(part_yy[l][0])) + (21'($signed(part_yy[l][1])) <<< 3);
+            weight_b[l] = 21'($signed(part_yx[l][0])) + (21'($signed(part_yx[l][1])) <<< 3)
+                        - 21'($signed(part_xy[l][0])) - (21'($signed(part_xy[l][1])) <<< 3);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int l = 0; l < LANES; l++) begin
+            weight_x[l]         <= part_x[l];
+            weight_y[l]         <= part_y[l];
+            weight_error[l]     <= part_error[l];
+            weight_magnitude[l] <= part_magnitude[l];
+            weight_xx[l]        <= 21'($signed(part_xx[l][0])) + (21'($signed(part_xx[l][1])) <<< 3);
+            weight_xy[l]        <= 21'($signed(part_xy[l][0])) + (21'($signed(part_xy[l][1])) <<< 3);
+            weight_yx[l]        <= 21'($signed(part_yx[l][0])) + (21'($signed(part_yx[l][1])) <<< 3);
+            weight_yy[l]        <= 21'($signed(part_yy[l][0])) + (21'($signed(part_yy[l][1])) <<< 3);
+            rotation_a[l]       <= weight_a[l];
+            rotation_b[l]       <= weight_b[l];
         end
     end
 
     // Form the regressors
-    always_comb begin
-        for (int l = 0; l < LANES; l++) begin
-            rotation_a[l] = weight_xx[l] + weight_yy[l];
-            rotation_b[l] = weight_yx[l] - weight_xy[l];
-        end
-    end
-
     always_ff @(posedge clk) begin
         for (int l = 0; l < LANES; l++) begin
             if (cu_model6) begin
@@ -436,6 +468,8 @@ module ame_gradient #(
         if (!rst_n) begin
             gradient_valid <= 1'b0;
             gradient_last  <= 1'b0;
+            part_valid     <= 1'b0;
+            part_last      <= 1'b0;
             weight_valid   <= 1'b0;
             weight_last    <= 1'b0;
             sample_valid   <= 1'b0;
@@ -443,13 +477,16 @@ module ame_gradient #(
         end else begin
             gradient_valid <= compute_step;
             gradient_last  <= finishing && (current_index == subblock_count - 9'd1);
-            weight_valid   <= gradient_valid;
-            weight_last    <= gradient_last;
+            part_valid     <= gradient_valid;
+            part_last      <= gradient_last;
+            weight_valid   <= part_valid;
+            weight_last    <= part_last;
             sample_valid   <= weight_valid;
             sample_last    <= weight_last;
         end
     end
 
-    assign clock_enable = pass_start || sb_written || pass_active || gradient_valid || weight_valid || sample_valid;
+    assign clock_enable = pass_start || sb_written || pass_active || gradient_valid || part_valid || weight_valid
+                       || sample_valid;
 
 endmodule

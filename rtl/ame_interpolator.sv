@@ -29,6 +29,7 @@ module ame_interpolator (
     typedef logic signed [15:0] sample_t;
     typedef sample_t            row_t [4];
 
+    logic [3:0]         horizontal_phase;
     logic [6:0]         horizontal_coefficient [6];
     logic [6:0]         vertical_coefficient [6];
 
@@ -47,7 +48,6 @@ module ame_interpolator (
 
     logic               vertical_active;
     logic [2:0]         vertical_phase;
-    logic [3:0]         vertical_fy;
     logic [7:0]         vertical_slot;
     logic               vertical_last;
     logic               load_columns;
@@ -133,14 +133,15 @@ module ame_interpolator (
         rotate[3] = value[1];
     endfunction
 
-    always_comb begin
+    // Register the horizontal coefficients one cycle behind taps_fx
+    // The fetch sets taps_fx a cycle before the first taps of its subblock and holds it to the last, so the delayed
+    // lookup is the one in force. A change of taps_fx opens the clock gate for the cycle that loads it.
+    always_ff @(posedge clk) begin
         logic [41:0] horizontal_table;
-        logic [41:0] vertical_table;
         horizontal_table = coefficients(taps_fx);
-        vertical_table   = coefficients(vertical_fy);
+        horizontal_phase <= taps_fx;
         for (int k = 0; k < 6; k++) begin
-            horizontal_coefficient[k] = horizontal_table[7*k +: 7];
-            vertical_coefficient[k]   = vertical_table[7*k +: 7];
+            horizontal_coefficient[k] <= horizontal_table[7*k +: 7];
         end
     end
 
@@ -234,8 +235,12 @@ module ame_interpolator (
     end
 
     always_ff @(posedge clk) begin
+        logic [41:0] vertical_table;
+        vertical_table = coefficients(taps_fy);
         if (load_columns) begin
-            vertical_fy   <= taps_fy;
+            for (int k = 0; k < 6; k++) begin
+                vertical_coefficient[k] <= vertical_table[7*k +: 7];
+            end
             vertical_slot <= taps_slot;
             vertical_last <= taps_last;
         end
@@ -298,6 +303,6 @@ module ame_interpolator (
     end
 
     assign clock_enable = pass_start || taps_valid || horizontal_valid || vertical_active || sum_valid
-                          || pred_write_valid;
+                          || pred_write_valid || (taps_fx != horizontal_phase);
 
 endmodule

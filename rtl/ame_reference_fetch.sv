@@ -211,12 +211,20 @@ module ame_reference_fetch (
         end
     end
 
+    // Reset taps_fx, because the interpolator's clock enable compares it
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            taps_fx <= 4'd0;
+        end else if (delay_valid[DELAY-2] && delay_count[DELAY-2] == 3'd0) begin
+            taps_fx <= issued_fx;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (delay_valid[DELAY-2] && delay_count[DELAY-2] == 3'd0) begin
             for (int k = 0; k < 9; k++) begin
                 position[k] <= position_next[k];
             end
-            taps_fx     <= issued_fx;
             taps_fy     <= issued_fy;
             taps_parity <= issued_parity;
             taps_slot   <= issued_slot;

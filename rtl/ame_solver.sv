@@ -86,6 +86,8 @@ module ame_solver (
     logic [2:0]  scale3_column;
     logic [2:0]  scale3_pivot;
     logic [31:0] scale3_value;
+    logic [COLUMNS-1:0] scale3_pivot_select;
+    logic [COLUMNS-1:0] scale3_column_select;
 
     // Elimination pipeline
     logic        eliminate1_valid;
@@ -105,6 +107,8 @@ module ame_solver (
 
     // Vector update
     logic        update_start;
+    logic        update0_valid;
+    logic [37:0] update0_sum [ROWS];
     logic        update1_valid;
     logic [31:0] theta [ROWS];
     logic [37:0] update_sum [ROWS];
@@ -309,23 +313,24 @@ module ame_solver (
         scale3_column <= scale2_column;
         scale3_pivot  <= scale2_pivot;
         scale3_value  <= scale_result;
+        for (int c = 0; c < COLUMNS; c++) begin
+            scale3_pivot_select[c]  <= (scale2_pivot == c[2:0]);
+            scale3_column_select[c] <= (scale2_column == c[2:0]);
+        end
     end
 
     assign scale2_shifted = $signed(scale2_sum) >>> (reciprocal_length - 5'd1);
     assign scale_result   = saturate(scale2_shifted);
 
     // Eliminate the pivot column from every other row
+    // The columns are selected by one-hot copies of the indexes, decoded a stage early, to shorten the path into the multipliers.
     always_comb begin
         for (int i = 0; i < ROWS; i++) begin
             matrix_pivot_column[i]  = 32'd0;
             matrix_target_column[i] = 32'd0;
             for (int c = 0; c < COLUMNS; c++) begin
-                if (scale3_pivot == c[2:0]) begin
-                    matrix_pivot_column[i] = matrix[i][c];
-                end
-                if (scale3_column == c[2:0]) begin
-                    matrix_target_column[i] = matrix[i][c];
-                end
+                matrix_pivot_column[i]  = matrix_pivot_column[i] | (matrix[i][c] & {32{scale3_pivot_select[c]}});
+                matrix_target_column[i] = matrix_target_column[i] | (matrix[i][c] & {32{scale3_column_select[c]}});
             end
         end
     end
@@ -413,13 +418,18 @@ module ame_solver (
             update_sum[4] = 38'd0;
             update_sum[5] = 38'd0;
         end
+    end
+
+    // Register the sums, then round them
+    always_comb begin
         for (int i = 0; i < ROWS; i++) begin
-            update_round[i] = 23'(($signed(update_sum[i]) + 38'sd32768) >>> 16);
+            update_round[i] = 23'(($signed(update0_sum[i]) + 38'sd32768) >>> 16);
         end
     end
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < ROWS; i++) begin
+            update0_sum[i]   <= update_sum[i];
             update1_value[i] <= update_round[i];
         end
     end
@@ -439,6 +449,7 @@ module ame_solver (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            update0_valid <= 1'b0;
             update1_valid <= 1'b0;
             pass_done     <= 1'b0;
             update_zero   <= 1'b0;
@@ -449,7 +460,8 @@ module ame_solver (
             update_dv2x   <= 16'd0;
             update_dv2y   <= 16'd0;
         end else begin
-            update1_valid <= update_start;
+            update0_valid <= update_start;
+            update1_valid <= update0_valid;
             pass_done     <= update1_valid || skip_done;
             if (skip_done) begin
                 update_zero <= 1'b1;
@@ -473,6 +485,6 @@ module ame_solver (
     end
 
     assign clock_enable = sums_valid || scan_valid || load_active || reciprocal_busy || (launch_timer != 3'd0)
-                       || pipeline_busy || finish_pending || update1_valid || skip_done || pass_done;
+                       || pipeline_busy || finish_pending || update0_valid || update1_valid || skip_done || pass_done;
 
 endmodule

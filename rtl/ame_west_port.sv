@@ -65,14 +65,20 @@ module ame_west_port (
     logic [2:0]   ref_word_next;
     logic [6:0]   ref_row_next;
     logic         ref_done_next;
-    logic         ref_final_next;
 
     logic         orig_row_end;
     logic         orig_last_beat;
     logic [3:0]   orig_word_next;
     logic [5:0]   orig_row_next;
     logic         orig_done_next;
-    logic         orig_final_next;
+
+    logic         ref_final_held;
+    logic         ref_final_taken;
+    logic         orig_final_held;
+    logic         orig_final_taken;
+    logic [3:0]   desc_ready_case;
+    logic [3:0]   ref_ready_case;
+    logic [3:0]   orig_ready_case;
 
     logic         start_now;
     logic         loading_next;
@@ -109,9 +115,11 @@ module ame_west_port (
         end
     end
 
-    assign ref_final_next = !ref_done_next
-                         && (ref_word_next == ref_words_last)
-                         && (ref_row_next == ref_rows_last);
+    // Find the final reference beat after this cycle, with and without a transfer
+    assign ref_final_held  = !ref_done && ref_row_end && (ref_row == ref_rows_last);
+    assign ref_final_taken = !ref_done && !ref_last_beat
+                          && (ref_row_end ? (ref_words_last == 3'd0) && (ref_row + 7'd1 == ref_rows_last)
+                                          : (ref_word + 3'd1 == ref_words_last) && (ref_row == ref_rows_last));
 
     // Advance the original beat position
     assign orig_row_end   = (orig_word == orig_words_last);
@@ -134,9 +142,11 @@ module ame_west_port (
         end
     end
 
-    assign orig_final_next = !orig_done_next
-                          && (orig_word_next == orig_words_last)
-                          && (orig_row_next == orig_rows_last);
+    // Find the final original beat after this cycle, with and without a transfer
+    assign orig_final_held  = !orig_done && orig_row_end && (orig_row == orig_rows_last);
+    assign orig_final_taken = !orig_done && !orig_last_beat
+                           && (orig_row_end ? (orig_words_last == 4'd0) && (orig_row + 6'd1 == orig_rows_last)
+                                            : (orig_word + 4'd1 == orig_words_last) && (orig_row == orig_rows_last));
 
     // Start the CU when the later final beat is taken
     assign start_now    = loading && ref_done_next && orig_done_next && (ref_take || orig_take);
@@ -213,18 +223,40 @@ module ame_west_port (
     end
 
     // Register the ready outputs
-    // The final beat of each port waits for a free engine, so that the CU starts when it is taken.
+    // The final beat of each port waits for a free engine, so that the CU starts when it is taken. Each ready is
+    // formed for all four outcomes of the two sample transfers and then selected by them, because the transfers
+    // come from the valid inputs late in the cycle.
+    always_comb begin
+        for (int outcome = 0; outcome < 4; outcome++) begin
+            logic ref_taken;
+            logic orig_taken;
+            logic ref_done_case;
+            logic orig_done_case;
+            logic ref_final_case;
+            logic orig_final_case;
+            logic start_case;
+            ref_taken       = outcome[1];
+            orig_taken      = outcome[0];
+            ref_done_case   = ref_done || (ref_taken && ref_last_beat);
+            orig_done_case  = orig_done || (orig_taken && orig_last_beat);
+            ref_final_case  = ref_taken ? ref_final_taken : ref_final_held;
+            orig_final_case = orig_taken ? orig_final_taken : orig_final_held;
+            start_case      = loading && ref_done_case && orig_done_case && (ref_taken || orig_taken);
+            desc_ready_case[outcome] = !(loading && !start_case) && !bist_close;
+            ref_ready_case[outcome]  = loading && !start_case && !ref_done_case && (!ref_final_case || engine_free);
+            orig_ready_case[outcome] = loading && !start_case && !orig_done_case && (!orig_final_case || engine_free);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n || !port_rst_n) begin
             desc_ready <= 1'b0;
             ref_ready  <= 1'b0;
             orig_ready <= 1'b0;
         end else begin
-            desc_ready <= !loading_next && !bist_close;
-            ref_ready  <= loading && !start_now && !ref_done_next
-                       && (!ref_final_next || engine_free);
-            orig_ready <= loading && !start_now && !orig_done_next
-                       && (!orig_final_next || engine_free);
+            desc_ready <= desc_ready_case[{ref_take, orig_take}] && !desc_take;
+            ref_ready  <= ref_ready_case[{ref_take, orig_take}];
+            orig_ready <= orig_ready_case[{ref_take, orig_take}];
         end
     end
 
