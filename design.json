@@ -62,7 +62,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=mbist",
+      "+test=sizes",
+      "+test=edges",
+      "+test=degenerate",
+      "+test=zero_first",
+      "+test=sequence",
+      "+test=backpressure +seed=1",
+      "+test=reset",
+      "+test=crossing",
+      "+test=ring",
+      "+test=bist_busy"
     ]
   },
   "spec": "doc/specification.rst",

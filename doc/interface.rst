@@ -212,9 +212,9 @@ status and fail bits.
 
 A ring reset clears the ring node: ``ring_out_frame`` is low from the fourth
 rising ``ring_clk`` edge at which ``ring_rst_n`` is low, a frame in the node is
-lost, and frames arriving during the reset are ignored. A frame whose header
-arrives before the third ``ring_clk`` edge after ``ring_rst_n`` rises is
-ignored too. The core keeps running. A ring reset can cut an answer that is
+lost, and frames arriving during the reset are ignored. The node takes frames
+again from the fourth rising ``ring_clk`` edge after ``ring_rst_n`` rises, and a
+header that arrives earlier is ignored. The core keeps running. A ring reset can cut an answer that is
 leaving, and a command that was in flight may still have been carried out in
 the core with no answer.
 

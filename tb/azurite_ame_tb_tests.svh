@@ -1,0 +1,592 @@
+// Test sequences
+
+  int ring_transfers = 0;
+  int dropped_answers = 0;
+  realtime reset_down_time;
+  int unsigned release_cycle = 0;
+
+  // Edges after the first with ring_rst_n high before a header is sent
+  localparam int RING_HEADER_DELAY = 3;
+
+  // Release both resets and bring the ports up
+  task automatic power_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #40;
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_watch = 1'b1;
+    repeat (8) @(negedge ring_clk);
+    core_watch = 1'b1;
+    west_enable = 1'b1;
+    east_enable = 1'b1;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Wait for a condition on the stream, or fail after max_cycles
+  task automatic wait_result_pos(input int pos, input int max_cycles);
+    int unsigned start;
+    start = cycle;
+    while (result_pos < pos) begin
+      @(negedge clk);
+      if (cycle - start > max_cycles) begin
+        fail($sformatf("result %0d did not arrive within %0d cycles", pos, max_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic report_latencies();
+    for (int pos = 0; pos < order_count; pos++)
+      if (latency[pos] >= 0)
+        $display("  stream CU %0d (case CU %0d, %0dx%0d, %0d passes): latency %0d of %0d cycles", pos, order[pos],
+                 cu_width[order[pos]], cu_height[order[pos]], cu_passes(order[pos]), latency[pos],
+                 cu_bound(order[pos]));
+  endtask
+
+  // Pull the core reset phase_ns after a rising clk edge and wait until its ports are closed
+  task automatic core_reset_begin(input real phase_ns);
+    int east_before;
+    @(posedge clk);
+    #(phase_ns);
+    rst_n = 1'b0;
+    reset_down_time = $realtime;
+    east_before = east_beats;
+    while (rst_history[3] !== 1'b0) @(negedge clk);
+    $display("[%0t] core reset asserted, %0d east transfers before the ports closed", $realtime,
+             east_beats - east_before);
+  endtask
+
+  task automatic core_reset_end(input real hold_ns);
+    if ($realtime - reset_down_time < hold_ns) #(hold_ns - ($realtime - reset_down_time));
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    ring_transfers = 0;
+    $display("[%0t] core reset released", $realtime);
+  endtask
+
+  // Hold the ring reset phase_ns after a rising ring_clk edge, and release it on a falling edge
+  task automatic ring_reset_begin(input real phase_ns);
+    @(posedge ring_clk);
+    #(phase_ns);
+    ring_rst_n = 1'b0;
+    reset_down_time = $realtime;
+    $display("[%0t] ring reset asserted", $realtime);
+  endtask
+
+  task automatic ring_reset_end(input real hold_ns);
+    if ($realtime - reset_down_time < hold_ns) #(hold_ns - ($realtime - reset_down_time));
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (RING_HEADER_DELAY) @(negedge ring_clk);
+    ring_transfers = 0;
+    dropped_answers = 0;
+    $display("[%0t] ring reset released", $realtime);
+  endtask
+
+  // Count commands that cross to the core
+  task automatic counted_read(input logic [7:0] address, output logic [31:0] value);
+    reg_read(address, value);
+    ring_transfers = ring_transfers + 1;
+  endtask
+
+  task automatic counted_write(input logic [7:0] address, input logic [31:0] value);
+    reg_write(address, value);
+    ring_transfers = ring_transfers + 1;
+  endtask
+
+  task automatic run_case();
+    stream_clear();
+    stream_add_case();
+    check_bounds = 1'b1;
+    watchdog_cycles = cycle + stream_budget() + 20000;
+    wait_stream(stream_budget());
+    report_latencies();
+    reg_expect(ADDRESS_CU_COUNT, case_cus, 32'hffff_ffff, "CU count after the case");
+  endtask
+
+  // Plain case with both east ready inputs high
+  task automatic test_case_plain();
+    run_case();
+  endtask
+
+  // Sustained 64x64 workload
+  task automatic test_workload();
+    int worst;
+    run_case();
+    worst = -1;
+    for (int pos = 0; pos < order_count; pos++) begin
+      if (cu_width[order[pos]] != 64 || cu_height[order[pos]] != 64 || cu_passes(order[pos]) != 4)
+        fail($sformatf("workload CU %0d is not a 64x64 CU with four passes", pos));
+      else if (latency[pos] > worst) worst = latency[pos];
+    end
+    if (worst >= 0) $display("FIGURE cu64_cycles %0d", worst);
+  endtask
+
+  // MBIST through the ring
+  task automatic test_mbist();
+    logic [31:0] value;
+    logic [31:0] bist_cycles;
+    int unsigned issued;
+    int fall;
+    int rise;
+    reg_expect(ADDRESS_ID, UNIT_ID, 32'hffff_ffff, "ID");
+    reg_expect(ADDRESS_BIST_STATUS, 32'h0, 32'hf, "BIST status before the test");
+    issued = cycle;
+    reg_write(ADDRESS_CONTROL, 32'h1);
+    fall = -1;
+    for (int unsigned c = issued; c <= cycle; c++)
+      if (!west_open_log[c][2]) begin
+        fall = int'(c);
+        break;
+      end
+    if (fall < 0 || desc_ready !== 1'b0) fail("desc_ready still high after the BIST request");
+    reg_expect(ADDRESS_BIST_STATUS, 32'h2, 32'hf, "BIST status while running");
+    reg_write(ADDRESS_CONTROL, 32'h1);
+    stream_clear();
+    stream_add_case();
+    watchdog_cycles = cycle + 40000;
+    bist_wait_done(15000, value);
+    if (value[3:0] != 4'b0001) fail($sformatf("BIST status %h after the test", value));
+    reg_expect(ADDRESS_BIST_FAIL, 32'h0, 32'h000f_ffff, "BIST fail bits");
+    reg_read(ADDRESS_BIST_CYCLES, bist_cycles);
+    while (!desc_taken[0] && cycle - issued < 20000) @(negedge clk);
+    rise = first_open(fall, cycle, 3'b100);
+    if (rise < 0) begin
+      fail("desc_ready did not reopen after the BIST");
+    end else begin
+      if (first_open(fall, rise - 1, 3'b111) >= 0) fail("a west port opened during the BIST");
+      $display("BIST_CYCLES reads %0d, desc_ready closed for %0d cycles", bist_cycles, rise - fall);
+      $display("FIGURE mbist_cycles %0d", rise - fall);
+      if (rise - fall > 12000) fail($sformatf("BIST took %0d cycles, limit 12000", rise - fall));
+      if (bist_cycles < 10240 || bist_cycles > rise - fall)
+        fail($sformatf("BIST_CYCLES %0d outside 10240 to %0d", bist_cycles, rise - fall));
+    end
+    check_bounds = 1'b1;
+    wait_stream(stream_budget());
+    report_latencies();
+    reg_expect(ADDRESS_BIST_STATUS, 32'h1, 32'hf, "BIST status after a CU");
+    reg_expect(ADDRESS_CU_COUNT, 32'd2, 32'hffff_ffff, "CU count after the BIST");
+  endtask
+
+  // Sequence with ready high, then with pred_ready held low
+  task automatic test_sequence();
+    int hold_start;
+    run_case();
+    $display("sequence again with pred_ready held low");
+    check_bounds = 1'b0;
+    pred_hold = 1'b1;
+    for (int cu = 0; cu < case_cus; cu++) stream_add(cu);
+    watchdog_cycles = cycle + 3 * stream_budget();
+    wait_result_pos(case_cus + 1, 20000);
+    hold_start = cycle;
+    wait_cycles(5000);
+    if (result_pos != case_cus + 1 || pred_pos != case_cus)
+      fail($sformatf("stream moved on while the drain was held: result %0d, pred %0d", result_pos, pred_pos));
+    $display("[%0t] pred_ready released after %0d cycles", $realtime, cycle - hold_start);
+    pred_hold = 1'b0;
+    wait_stream(stream_budget());
+    reg_expect(ADDRESS_CU_COUNT, 2 * case_cus, 32'hffff_ffff, "CU count");
+  endtask
+
+  // Random valid gaps and ready drops
+  task automatic test_backpressure();
+    desc_gap_percent = 40;
+    ref_gap_percent = 25;
+    orig_gap_percent = 35;
+    result_drop_percent = 60;
+    pred_drop_percent = 40;
+    stream_clear();
+    stream_add_case();
+    watchdog_cycles = cycle + 3 * stream_budget();
+    wait_stream(3 * stream_budget());
+    desc_gap_percent = 0;
+    ref_gap_percent = 0;
+    orig_gap_percent = 0;
+    result_drop_percent = 0;
+    pred_drop_percent = 0;
+    reg_expect(ADDRESS_CU_COUNT, case_cus, 32'hffff_ffff, "CU count");
+  endtask
+
+  // BIST request with a CU half loaded and a drain held
+  task automatic test_bist_busy();
+    logic [31:0] value;
+    logic [31:0] bist_cycles;
+    int unsigned requested;
+    int unsigned drained;
+    int reopen;
+    pred_hold = 1'b1;
+    stream_clear();
+    stream_add(0);
+    stream_add(1);
+    stream_add(0);
+    ref_stop_pos = 1;
+    ref_stop_offset = ref_count[1] / 2;
+    orig_stop_pos = 1;
+    orig_stop_offset = orig_count[1] / 2;
+    watchdog_cycles = cycle + 60000;
+    wait_result_pos(1, 10000);
+    while (ref_pos != 1 || ref_offset != ref_stop_offset || orig_pos != 1 || orig_offset != orig_stop_offset)
+      @(negedge clk);
+    if (!desc_taken[1]) fail("second CU not accepted before the BIST request");
+    $display("[%0t] BIST requested with CU 1 half loaded and the drain held", $realtime);
+    reg_write(ADDRESS_CONTROL, 32'h1);
+    requested = cycle;
+    reg_expect(ADDRESS_BIST_STATUS, 32'h4, 32'hf, "BIST waits for the block");
+    ref_stop_pos = MAX_ORDER;
+    orig_stop_pos = MAX_ORDER;
+    wait_result_pos(2, 10000);
+    wait_cycles(1000);
+    reg_expect(ADDRESS_BIST_STATUS, 32'h4, 32'hf, "BIST still waits for the drain");
+    if (desc_taken[2]) fail("descriptor taken after the BIST request");
+    pred_hold = 1'b0;
+    while (pred_pos < 2) @(negedge clk);
+    drained = (pred_last_cycle[1] > result_cycle[1]) ? pred_last_cycle[1] : result_cycle[1];
+    bist_wait_done(15000, value);
+    if (value[3:0] != 4'b0001) fail($sformatf("BIST status %h after the test", value));
+    reg_expect(ADDRESS_BIST_FAIL, 32'h0, 32'h000f_ffff, "BIST fail bits");
+    reg_read(ADDRESS_BIST_CYCLES, bist_cycles);
+    while (!desc_taken[2] && cycle - requested < 30000) @(negedge clk);
+    reopen = first_open(drained + 1, cycle, 3'b111);
+    if (first_open(requested, drained, 3'b100) >= 0) fail("desc_ready opened while the BIST waited");
+    if (reopen < 0) begin
+      fail("west ports did not reopen after the BIST");
+    end else begin
+      $display("drain done at cycle %0d, ports reopen at %0d, BIST_CYCLES %0d", drained, reopen, bist_cycles);
+      if (reopen - int'(bist_cycles) < int'(drained)) fail("BIST ran before the drain was finished");
+      if (reopen - int'(drained) > int'(bist_cycles) + 200) fail("BIST started late after the drain");
+    end
+    wait_stream(stream_budget());
+    reg_expect(ADDRESS_CU_COUNT, 32'd3, 32'hffff_ffff, "CU count");
+  endtask
+
+  // Core and ring resets alone, in mid-traffic
+  task automatic test_reset();
+    logic [31:0] value;
+    logic [47:0] frame;
+    logic [2:0] status;
+    bit answered;
+    int unsigned frames_before;
+    watchdog_cycles = 150000;
+
+    // Reset while the second CU loads
+    $display("core reset while a CU loads");
+    stream_clear();
+    stream_add(0);
+    stream_add(1);
+    stream_add(0);
+    while (ref_pos < 1 || ref_offset < ref_count[1] / 2) @(negedge clk);
+    core_reset_begin(0.1 * clk_period_ns);
+    stream_clear();
+    stream_add(1);
+    stream_add(0);
+    west_present();
+    core_reset_end(20.0);
+    reg_expect(ADDRESS_CU_COUNT, 32'h0, 32'hffff_ffff, "CU count after the core reset");
+    check_bounds = 1'b1;
+    wait_stream(stream_budget());
+    check_bounds = 1'b0;
+    $display("first descriptor taken %0d cycles after the core reset pin rose", desc_cycle[0] - release_cycle);
+
+    // Reset with the result and the drain held, ready rising with the reset
+    $display("core reset under east backpressure");
+    pred_hold = 1'b1;
+    result_hold = 1'b1;
+    stream_clear();
+    stream_add(0);
+    stream_add(1);
+    while (ref_pos < 2 || orig_pos < 2) @(negedge clk);
+    wait_cycles(800);
+    if (result_valid !== 1'b1 || pred_valid !== 1'b1) fail("east ports not both valid before the reset");
+    fork
+      core_reset_begin(0.35 * clk_period_ns);
+      begin
+        @(negedge rst_n);
+        @(negedge clk);
+        pred_hold = 1'b0;
+        result_hold = 1'b0;
+      end
+    join
+    stream_clear();
+    stream_add(1);
+    west_present();
+    core_reset_end(20.0);
+    check_bounds = 1'b1;
+    wait_stream(stream_budget());
+    check_bounds = 1'b0;
+    $display("first descriptor taken %0d cycles after the core reset pin rose", desc_cycle[0] - release_cycle);
+
+    // Reset during a drain, with ring frames passing through
+    $display("core reset during a drain, ring traffic meanwhile");
+    stream_clear();
+    stream_add(1);
+    stream_add(0);
+    while (pred_pos < 1 || pred_valid !== 1'b1) @(negedge clk);
+    core_reset_begin(0.6 * clk_period_ns);
+    stream_clear();
+    stream_add(0);
+    stream_add(1);
+    west_present();
+    fork
+      core_reset_end(100.0);
+      begin
+        ring_command(3'd0, ADDRESS_ID, 32'h0, status, value, answered);
+        if (!answered || status != 3'd2)
+          fail($sformatf("read during the core reset answered %0d with status %0d, expected 2", answered, status));
+        else dropped_answers = dropped_answers + 1;
+        back_read = back_write;
+        ring_send({1'b0, 3'd0, 4'd2, 8'h33, 32'hcafe_f00d});
+        ring_receive(frame, answered);
+        if (!answered || frame !== {1'b0, 3'd0, 4'd0, 8'h33, 32'hcafe_f00d})
+          fail($sformatf("frame forwarded during the core reset came back %0d as %h", answered, frame));
+      end
+    join
+    reg_expect(ADDRESS_RING_STATUS, dropped_answers << 8, 32'h0000_ff00, "commands dropped by the core reset");
+    check_bounds = 1'b1;
+    wait_stream(stream_budget());
+    check_bounds = 1'b0;
+    $display("first descriptor taken %0d cycles after the core reset pin rose", desc_cycle[0] - release_cycle);
+
+    // Reset in the middle of a pass with the result port dropping ready
+    $display("core reset in mid-pass");
+    result_drop_percent = 50;
+    stream_clear();
+    stream_add(0);
+    stream_add(1);
+    while (orig_pos < 2 || ref_pos < 2) @(negedge clk);
+    wait_cycles(300);
+    core_reset_begin(0.85 * clk_period_ns);
+    result_drop_percent = 0;
+    stream_clear();
+    stream_add(0);
+    stream_add(1);
+    west_present();
+    core_reset_end(20.0);
+    check_bounds = 1'b1;
+    wait_stream(stream_budget());
+    check_bounds = 1'b0;
+    $display("first descriptor taken %0d cycles after the core reset pin rose", desc_cycle[0] - release_cycle);
+
+    // Ring reset in the middle of a command, then a command at once
+    $display("ring reset in mid-command");
+    stream_clear();
+    stream_add(1);
+    stream_add(0);
+    back_read = back_write;
+    fork
+      ring_send({1'b0, 3'd0, 4'd0, ADDRESS_ID, 32'h0});
+      begin
+        repeat (3) @(posedge ring_clk);
+        ring_reset_begin(0.3);
+      end
+    join
+    ring_reset_end(20.0);
+    if (back_read != back_write) fail("a frame left the unit after a ring reset in mid-command");
+    frames_before = out_frame_count;
+    ring_command(3'd0, ADDRESS_ID, 32'h0, status, value, answered, 1'b1);
+    if (!answered) fail("no answer to a command in the first ring_clk cycle after the ring reset");
+    else if (status != 3'd0 || value != UNIT_ID) fail($sformatf("ID read after ring reset: status %0d, %h", status, value));
+    if (out_frame_count != frames_before + answered) fail("stale frames left the unit after the ring reset");
+
+    // Find the first ring_clk cycle after release that takes a header
+    for (int gap = 0; gap <= 6; gap++) begin
+      ring_reset_begin(0.9);
+      ring_reset_end(20.0);
+      repeat (gap) @(negedge ring_clk);
+      ring_command(3'd0, ADDRESS_ID, 32'h0, status, value, answered, 1'b1);
+      if (answered) begin
+        $display("a header is taken %0d ring_clk cycles after the first edge with ring_rst_n high",
+                 gap + RING_HEADER_DELAY);
+        break;
+      end
+    end
+
+    // Ring reset while a frame is forwarded, CUs still running
+    $display("ring reset while forwarding");
+    fork
+      ring_send({1'b0, 3'd1, 4'd3, 8'h12, 32'h1234_5678});
+      begin
+        while (ring_out_frame !== 1'b1) @(negedge ring_clk);
+        ring_reset_begin(2.5);
+      end
+    join
+    ring_reset_end(20.0);
+    back_read = back_write;
+    frames_before = out_frame_count;
+    ring_command(3'd0, ADDRESS_BIST_STATUS, 32'h0, status, value, answered, 1'b1);
+    if (!answered) fail("no answer to a command in the first ring_clk cycle after the second ring reset");
+    else if (status != 3'd0 || value[3:0] != 4'd0) fail($sformatf("BIST status after ring reset: %0d, %h", status, value));
+    if (out_frame_count != frames_before + answered) fail("stale frames left the unit after the ring reset");
+    wait_cycles(40);
+    reg_expect(ADDRESS_RING_STATUS, 32'h0, 32'hffff, "ring status after the ring reset");
+    wait_stream(stream_budget());
+
+    // Ring reset at another phase, held idle
+    ring_reset_begin(1.1);
+    ring_reset_end(20.0);
+    wait_cycles(40);
+    reg_expect(ADDRESS_ID, UNIT_ID, 32'hffff_ffff, "ID after an idle ring reset");
+    reg_expect(ADDRESS_CU_COUNT, 32'd4, 32'hffff_ffff, "CU count kept over ring resets");
+  endtask
+
+  // Reset one domain with a command in flight, after an odd or even count of transfers
+  task automatic crossing_case(input bit core, input bit odd, input bit late);
+    logic [31:0] value;
+    logic [47:0] frame;
+    logic [31:0] first;
+    logic [2:0] status;
+    bit answered;
+    $display("%s reset after an %s number of transfers, %s", core ? "core" : "ring", odd ? "odd" : "even",
+             late ? "command in the crossing" : "command arriving");
+    if ((ring_transfers % 2 == 0) != odd) counted_read(ADDRESS_ID, value);
+    counted_write(ADDRESS_CONTROL, 32'h1);
+    if ((ring_transfers % 2 == 1) != odd) fail("transfer count parity is wrong");
+    if (!core) wait_cycles(13000);
+    back_read = back_write;
+    fork
+      ring_send({1'b0, 3'd0, 4'd0, ADDRESS_BIST_STATUS, 32'h0});
+      begin
+        repeat (late ? 6 : 3) @(posedge ring_clk);
+        if (core) core_reset_begin(late ? 0.45 : 0.2);
+        else ring_reset_begin(late ? 1.7 : 0.6);
+      end
+    join
+    if (core) begin
+      fork
+        core_reset_end(20.0);
+        ring_receive(frame, answered, 200);
+      join
+      if (!answered) fail("no answer to the command in flight across the core reset");
+      else if (frame[46:44] == 3'd2) dropped_answers = dropped_answers + 1;
+      else if (!late || frame[46:44] != 3'd0) fail($sformatf("command across the core reset answered %h", frame));
+      while (rst_n !== 1'b1) @(negedge clk);
+      @(negedge ring_clk);
+      ring_command(3'd0, ADDRESS_BIST_STATUS, 32'h0, status, first, answered, 1'b1);
+    end else begin
+      ring_reset_end(20.0);
+      if (back_read != back_write) fail("an answer left the unit across the ring reset");
+      ring_command(3'd0, ADDRESS_BIST_STATUS, 32'h0, status, first, answered, 1'b1);
+    end
+    if (!answered || status != 3'd0) begin
+      fail($sformatf("first command after the reset: answered %0d, status %0d", answered, status));
+      wait_cycles(40);
+      ring_command(3'd0, ADDRESS_BIST_STATUS, 32'h0, status, first, answered);
+    end
+    ring_transfers = ring_transfers + 1;
+    if (!answered || status != 3'd0) fail($sformatf("later command after the reset: answered %0d, status %0d",
+                                                     answered, status));
+    else if (first[3:0] != (core ? 4'b0000 : 4'b0001))
+      fail($sformatf("BIST status %h right after the reset", first));
+    for (int k = 0; k < 6; k++) begin
+      wait_cycles(300);
+      counted_read(ADDRESS_BIST_STATUS, value);
+      if (value[3:0] != first[3:0]) fail($sformatf("BIST status changed to %h after the reset: a command ran again", value));
+    end
+    reg_expect(ADDRESS_RING_STATUS, dropped_answers << 8, 32'h0000_ff00, "commands dropped by core resets");
+    ring_transfers = ring_transfers + 1;
+  endtask
+
+  task automatic test_crossing();
+    watchdog_cycles = 120000;
+    crossing_case(1'b1, 1'b1, 1'b0);
+    crossing_case(1'b1, 1'b0, 1'b0);
+    crossing_case(1'b1, 1'b1, 1'b1);
+    crossing_case(1'b1, 1'b0, 1'b1);
+    crossing_case(1'b0, 1'b1, 1'b1);
+    crossing_case(1'b0, 1'b0, 1'b0);
+    stream_clear();
+    stream_add_case();
+    wait_stream(stream_budget());
+  endtask
+
+  // Registers, hop counts and the next unit
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [47:0] frame;
+    logic [2:0] status;
+    bit answered;
+    int answers_before;
+    watchdog_cycles = 60000;
+
+    // Registers
+    reg_expect(ADDRESS_ID, UNIT_ID, 32'hffff_ffff, "ID");
+    reg_expect(ADDRESS_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL reads 0");
+    reg_expect(ADDRESS_BIST_STATUS, 32'h0, 32'hf, "BIST status after reset");
+    reg_expect(ADDRESS_BIST_FAIL, 32'h0, 32'h000f_ffff, "BIST fail bits after reset");
+    reg_expect(ADDRESS_CU_COUNT, 32'h0, 32'hffff_ffff, "CU count after reset");
+    reg_expect(ADDRESS_RING_STATUS, 32'h0, 32'hffff, "ring status after reset");
+    reg_write(ADDRESS_ID, 32'h1111_2222, 3'd1);
+    reg_write(ADDRESS_BIST_STATUS, 32'h1, 3'd1);
+    reg_write(ADDRESS_CU_COUNT, 32'h5, 3'd1);
+    reg_expect(ADDRESS_ID, UNIT_ID, 32'hffff_ffff, "ID after a write");
+    reg_expect(ADDRESS_CU_COUNT, 32'h0, 32'hffff_ffff, "CU count after a write");
+    reg_read(8'h07, value, 3'd1);
+    reg_read(8'h80, value, 3'd1);
+    reg_read(8'hff, value, 3'd1);
+    reg_write(8'h10, 32'h1, 3'd1);
+    for (int command = 2; command < 8; command += 5) begin
+      ring_command(3'(command), ADDRESS_ID, 32'h0, status, value, answered);
+      if (!answered || status != 3'd1) fail($sformatf("command %0d answered %0d with status %0d", command, answered, status));
+    end
+    reg_expect(ADDRESS_BIST_STATUS, 32'h0, 32'hf, "BIST status after unknown commands");
+
+    // Commands for the next units, and answers passing through
+    $display("hop counts");
+    answers_before = next_unit_answers;
+    for (int hop = 1; hop < 16; hop += 7) begin
+      back_read = back_write;
+      ring_send({1'b0, 3'd0, 4'(hop), ADDRESS_ID, 32'h5a5a_0000 + hop});
+      ring_receive(frame, answered);
+      if (!answered) begin
+        fail($sformatf("frame with hop count %0d did not come back", hop));
+      end else begin
+        if (out_frames[(out_frame_count - 1) % 256] !== {1'b0, 3'd0, 4'(hop - 1), ADDRESS_ID, 32'h5a5a_0000 + hop})
+          fail($sformatf("hop %0d frame forwarded as %h", hop, out_frames[(out_frame_count - 1) % 256]));
+        if (out_frame_cycle[(out_frame_count - 1) % 256] + 1 - ring_send_cycle != 2)
+          fail($sformatf("frame forwarded after %0d ring_clk cycles, expected 2",
+                         out_frame_cycle[(out_frame_count - 1) % 256] + 1 - ring_send_cycle));
+        if (hop == 1 && frame !== {1'b1, 3'd0, 4'd0, ADDRESS_ID, NEXT_UNIT_ID})
+          fail($sformatf("next unit's answer came back as %h", frame));
+        if (hop > 1 && frame !== {1'b0, 3'd0, 4'(hop - 2), ADDRESS_ID, 32'h5a5a_0000 + hop})
+          fail($sformatf("hop %0d frame came back as %h", hop, frame));
+      end
+    end
+    if (next_unit_answers != answers_before + 1) fail("the next unit did not answer exactly once");
+    for (int k = 0; k < 3; k++) begin
+      logic [47:0] sent;
+      sent = {1'b1, 3'(k), 4'(5 * k), 8'(k + 1), 32'hdead_0000 + k};
+      back_read = back_write;
+      ring_send(sent);
+      ring_receive(frame, answered);
+      if (!answered || frame !== sent) fail($sformatf("answer frame %h came back as %h", sent, frame));
+    end
+
+    // A frame that arrives during an answer is dropped
+    $display("frame arriving during an answer");
+    fork
+      reg_read(ADDRESS_ID, value);
+      begin
+        while (!(ring_out_frame === 1'b1 && ring_out_data[7] === 1'b1)) @(negedge ring_clk);
+        @(negedge ring_clk);
+        ring_send({1'b0, 3'd0, 4'd3, 8'h44, 32'h0}, 1'b1);
+      end
+    join
+    wait_cycles(200);
+    if (back_read != back_write) fail("a frame sent during an answer was not dropped");
+    reg_expect(ADDRESS_RING_STATUS, 32'h1, 32'hffff, "frames dropped during answers");
+
+    // Register reads while CUs run
+    $display("register reads while CUs run");
+    stream_clear();
+    stream_add_case();
+    while (!stream_done()) begin
+      reg_read(ADDRESS_CU_COUNT, value);
+      if (value > 2) fail($sformatf("CU count %0d", value));
+    end
+    reg_expect(ADDRESS_CU_COUNT, 32'd2, 32'hffff_ffff, "CU count after two CUs");
+  endtask
