@@ -63,17 +63,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=mbist",
+      "+test=mbist +fakeram_fault_writes=20",
       "+test=sizes",
       "+test=edges",
-      "+test=degenerate",
-      "+test=zero_first",
+      "+test=cases +cases=degenerate,zero_first",
       "+test=sequence",
       "+test=backpressure +seed=1",
       "+test=reset",
       "+test=crossing",
       "+test=ring",
-      "+test=bist_busy"
+      "+test=bist_busy",
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,11 +3,12 @@
 
 import argparse
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from ame_model import (Descriptor, Ramp, Texture, make_original, make_window, original_beats,
+from ame_model import (UPDATE_LIMIT, Descriptor, Ramp, Texture, make_original, make_window, original_beats,
                        predict, prediction_beats, reference_beats, run_cu, window_offset)
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -22,11 +23,24 @@ class Flat:
         return self.level
 
 
+class Blend:
+    """Vertical stripes with a faint second texture, so that some regressors nearly depend on others."""
+
+    def __init__(self, seed, weight):
+        self.stripes = Texture(seed, vertical_only=True)
+        self.faint = Texture(seed + 1)
+        self.weight = weight
+        self.mean = self.stripes.mean
+
+    def value(self, x, y):
+        return self.stripes.value(x, y) + self.weight * (self.faint.value(x, y) - self.faint.mean)
+
+
 class Cu:
     """One CU of a case: its descriptor, its content and the motion of its original."""
 
     def __init__(self, width, height, six, initial, true=None, picture=None, position=(160, 96),
-                 noise=0.5, seed=1, original=None, width_code=None, expect=None):
+                 noise=0.5, seed=1, original=None, width_code=None, expect=None, brightness=0):
         code = SIZE_CODES[width] if width_code is None else width_code
         if not six:
             initial = list(initial[:4]) + list(initial[4:] or [0, 0])
@@ -40,6 +54,7 @@ class Cu:
         self.seed = seed
         self.original = original
         self.expect = expect or {}
+        self.brightness = brightness
 
     def build(self):
         window = make_window(self.desc, self.picture, self.position, self.noise, 1000 + self.seed)
@@ -48,6 +63,8 @@ class Cu:
         else:
             original = make_original(self.desc, self.picture, self.position, self.true,
                                      self.noise, 2000 + self.seed)
+        if self.brightness:
+            original = [[min(max(value + self.brightness, 0), 1023) for value in row] for row in original]
         return window, original
 
 
@@ -165,6 +182,67 @@ def zero_first():
     ]
 
 
+def drawn_cu(index):
+    """Draw a small CU from its number: texture, stripes or a brightness step, random motion."""
+    generator = random.Random(index)
+    kind = generator.choice(["plain", "plain", "brightness", "blend"])
+    six = generator.random() < 0.5 if kind != "blend" else True
+    width, height = generator.choice([(16, 16), (16, 16), (16, 32), (32, 16)])
+    initial = [generator.randint(-40, 40) for _ in range(6)]
+    true = [value + generator.randint(-24, 24) for value in initial]
+    seed = generator.randint(1000, 100000)
+    picture = Texture(seed, shortest=generator.uniform(6, 12), longest=generator.uniform(16, 40))
+    brightness = 0
+    if kind == "brightness":
+        brightness = generator.choice([-1, 1]) * generator.randint(150, 400)
+    if kind == "blend":
+        picture = Blend(seed, generator.uniform(0.003, 0.05))
+    noise = generator.choice([0.0, 0.5, 2.0])
+    return Cu(width, height, six, initial, true, picture=picture, seed=seed % 997, noise=noise,
+              brightness=brightness)
+
+
+def update_sums(desc, theta):
+    """The update sums before rounding, in units of 2^-16 of 1/16 pel."""
+    if desc.six_parameter:
+        t0, t1, t2, t3, t4, t5 = theta
+        return [32 * t0, 32 * t3, 32 * (t0 + t1), 32 * (t3 + t4), 32 * (t0 + t2), 32 * (t3 + t5)]
+    t0, t1, t2, t3 = theta
+    u = 4 + desc.log2w - max(desc.log2w, desc.log2h)
+    return [32 * t0, 32 * t1, 32 * t0 + (t2 << u), 32 * t1 + (t3 << u)]
+
+
+def edge_distance(result):
+    """Smallest distance of an unclamped update sum from a rounding boundary, in units of 2^-16."""
+    best = 1 << 16
+    for record in result.trace["passes"]:
+        if "theta" not in record:
+            continue
+        for value in update_sums(result.desc, record["theta"]):
+            if abs(value) < UPDATE_LIMIT << 16:
+                offset = (value + (1 << 15)) & 0xFFFF
+                best = min(best, offset, (1 << 16) - offset)
+    return best
+
+
+# CUs whose update sums pass within 100/65536 of a rounding boundary, found by
+# scanning drawn_cu(0) to drawn_cu(1199), and CUs with a large brightness step.
+ROUNDING_EDGE_CUS = [48, 137, 176, 205, 233, 255, 300, 350, 364, 381, 437, 523, 528, 545, 600, 631, 634, 757,
+                     775, 803, 847, 857, 874, 970, 1006, 1014, 1026, 1050, 1109, 1110]
+BRIGHTNESS_CUS = [5, 7, 23, 30, 34, 35, 71, 84, 98, 105]
+
+
+def rounding():
+    cus = []
+    for index in ROUNDING_EDGE_CUS:
+        cu = drawn_cu(index)
+        cu.expect["edge"] = 100
+        cus.append(cu)
+    for index in BRIGHTNESS_CUS:
+        cus.append(drawn_cu(index))
+    return cus
+
+
 CASES = {
     "smoke": smoke,
     "sizes": sizes,
@@ -173,6 +251,7 @@ CASES = {
     "edges": edges,
     "degenerate": degenerate,
     "zero_first": zero_first,
+    "rounding": rounding,
 }
 
 
@@ -217,6 +296,9 @@ def write_case(name, cus, directory):
             print("        skipped pivots per solve %s" % skipped)
         if "passes" in cu.expect and result.passes != cu.expect["passes"]:
             problems.append("CU %d ran %d passes, expected %d" % (index, result.passes, cu.expect["passes"]))
+        if "edge" in cu.expect and edge_distance(result) > cu.expect["edge"]:
+            problems.append("CU %d passes %d from a rounding boundary, expected %d at most" % (
+                index, edge_distance(result), cu.expect["edge"]))
         if "nonzero" in cu.expect and nonzero < cu.expect["nonzero"]:
             problems.append("CU %d has %d non-zero updates, expected %d" % (index, nonzero, cu.expect["nonzero"]))
 

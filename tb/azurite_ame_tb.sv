@@ -5,7 +5,7 @@
 module azurite_ame_tb;
 
   localparam int MAX_CU = 64;
-  localparam int MAX_REF = 16384;
+  localparam int MAX_REF = 32768;
   localparam int MAX_ORIG = 8192;
   localparam int MAX_PRED = 8192;
   localparam int MAX_ORDER = 64;
@@ -183,8 +183,9 @@ module azurite_ame_tb;
     $timeformat(-9, 1, " ns", 12);
     $display("test %s starts, clk period %0.4f ns", test_name, clk_period_ns);
     case (test_name)
-      "workload", "sizes", "edges", "degenerate", "zero_first", "sequence", "smoke": case_name = test_name;
+      "workload", "sizes", "edges", "degenerate", "zero_first", "sequence", "smoke", "rounding": case_name = test_name;
       "backpressure": case_name = "sizes";
+      "cases": case_name = next_case_name();
       default: case_name = "smoke";
     endcase
     load_case(case_name);
@@ -192,7 +193,8 @@ module azurite_ame_tb;
     case (test_name)
       "workload": test_workload();
       "mbist": test_mbist();
-      "sizes", "edges", "degenerate", "zero_first", "smoke": test_case_plain();
+      "sizes", "edges", "degenerate", "zero_first", "smoke", "rounding": test_case_plain();
+      "cases": test_case_list(case_name);
       "sequence": test_sequence();
       "backpressure": test_backpressure();
       "reset": test_reset();

@@ -100,6 +100,8 @@
     ring_transfers = ring_transfers + 1;
   endtask
 
+  int cus_before_case = 0;
+
   task automatic run_case();
     stream_clear();
     stream_add_case();
@@ -107,12 +109,40 @@
     watchdog_cycles = cycle + stream_budget() + 20000;
     wait_stream(stream_budget());
     report_latencies();
-    reg_expect(ADDRESS_CU_COUNT, case_cus, 32'hffff_ffff, "CU count after the case");
+    reg_expect(ADDRESS_CU_COUNT, cus_before_case + case_cus, 32'hffff_ffff, "CU count after the case");
   endtask
 
   // Plain case with both east ready inputs high
   task automatic test_case_plain();
     run_case();
+  endtask
+
+  // Take the next name from the comma-separated +cases list
+  string case_list = "";
+  int case_list_position = 0;
+
+  function automatic string next_case_name();
+    int start;
+    if (case_list_position == 0 && $value$plusargs("cases=%s", case_list)) begin
+    end
+    start = case_list_position;
+    while (case_list_position < case_list.len() && case_list[case_list_position] != ",")
+      case_list_position++;
+    next_case_name = case_list.substr(start, case_list_position - 1);
+    if (case_list_position < case_list.len()) case_list_position++;
+  endfunction
+
+  // Several cases back to back in one run
+  task automatic test_case_list(input string first);
+    string name;
+    name = first;
+    while (name.len() > 0) begin
+      $display("case %s runs", name);
+      run_case();
+      cus_before_case += case_cus;
+      name = next_case_name();
+      if (name.len() > 0) load_case(name);
+    end
   endtask
 
   // Sustained 64x64 workload
@@ -128,13 +158,21 @@
     if (worst >= 0) $display("FIGURE cu64_cycles %0d", worst);
   endtask
 
-  // MBIST through the ring
+  // MBIST through the ring, with a faulty word in every macro when +fakeram_fault_writes is given
   task automatic test_mbist();
     logic [31:0] value;
     logic [31:0] bist_cycles;
+    logic [3:0] expected_status;
+    logic [31:0] expected_fail;
     int unsigned issued;
     int fall;
     int rise;
+    int fault_writes;
+    bit faulty;
+    faulty = $value$plusargs("fakeram_fault_writes=%d", fault_writes);
+    expected_status = faulty ? 4'b1001 : 4'b0001;
+    expected_fail = faulty ? 32'h000f_ffff : 32'h0;
+    if (faulty) $display("word 255 of every macro stores all ones from its write %0d on", fault_writes);
     reg_expect(ADDRESS_ID, UNIT_ID, 32'hffff_ffff, "ID");
     reg_expect(ADDRESS_BIST_STATUS, 32'h0, 32'hf, "BIST status before the test");
     issued = cycle;
@@ -152,8 +190,8 @@
     stream_add_case();
     watchdog_cycles = cycle + 40000;
     bist_wait_done(15000, value);
-    if (value[3:0] != 4'b0001) fail($sformatf("BIST status %h after the test", value));
-    reg_expect(ADDRESS_BIST_FAIL, 32'h0, 32'h000f_ffff, "BIST fail bits");
+    if (value[3:0] != expected_status) fail($sformatf("BIST status %h after the test", value));
+    reg_expect(ADDRESS_BIST_FAIL, expected_fail, 32'h000f_ffff, "BIST fail bits");
     reg_read(ADDRESS_BIST_CYCLES, bist_cycles);
     while (!desc_taken[0] && cycle - issued < 20000) @(negedge clk);
     rise = first_open(fall, cycle, 3'b100);
@@ -170,8 +208,16 @@
     check_bounds = 1'b1;
     wait_stream(stream_budget());
     report_latencies();
-    reg_expect(ADDRESS_BIST_STATUS, 32'h1, 32'hf, "BIST status after a CU");
+    reg_expect(ADDRESS_BIST_STATUS, expected_status, 32'hf, "BIST status after a CU");
+    reg_expect(ADDRESS_BIST_FAIL, expected_fail, 32'h000f_ffff, "BIST fail bits after a CU");
     reg_expect(ADDRESS_CU_COUNT, 32'd2, 32'hffff_ffff, "CU count after the BIST");
+
+    // Clear the status and fail bits with a core reset
+    core_reset_begin(0.3 * clk_period_ns);
+    core_reset_end(20.0);
+    wait_cycles(10);
+    reg_expect(ADDRESS_BIST_STATUS, 32'h0, 32'hf, "BIST status after a core reset");
+    reg_expect(ADDRESS_BIST_FAIL, 32'h0, 32'h000f_ffff, "BIST fail bits after a core reset");
   endtask
 
   // Sequence with ready high, then with pred_ready held low
@@ -372,6 +418,41 @@
     check_bounds = 1'b0;
     $display("first descriptor taken %0d cycles after the core reset pin rose", desc_cycle[0] - release_cycle);
 
+    // Reset with the issue stalled by undrained slots and pred_ready held low through the reset
+    $display("core reset with the issue waiting on undrained slots");
+    pred_hold = 1'b1;
+    stream_clear();
+    for (int k = 0; k < 12; k++) stream_add(k % 2);
+    begin
+      int last;
+      last = -1;
+      while (result_pos != last) begin
+        last = result_pos;
+        wait_cycles(4000);
+      end
+    end
+    if (result_pos >= order_count || pred_pos != 0 || pred_valid !== 1'b1)
+      fail($sformatf("the held drain did not stall the issue: result %0d, pred %0d of %0d", result_pos, pred_pos,
+                     order_count));
+    $display("[%0t] issue stalled after %0d results with nothing drained", $realtime, result_pos);
+    core_reset_begin(0.5 * clk_period_ns);
+    stream_clear();
+    stream_add(0);
+    stream_add(1);
+    west_present();
+    core_reset_end(20.0);
+    for (int k = 0; k < 400; k++) begin
+      @(negedge clk);
+      if (pred_valid !== 1'b0 || result_valid !== 1'b0) begin
+        fail($sformatf("east valid %b %b within %0d cycles of the reset", result_valid, pred_valid, k));
+        break;
+      end
+    end
+    pred_hold = 1'b0;
+    check_bounds = 1'b1;
+    wait_stream(stream_budget());
+    check_bounds = 1'b0;
+
     // Ring reset in the middle of a command, then a command at once
     $display("ring reset in mid-command");
     stream_clear();
@@ -491,6 +572,47 @@
     ring_transfers = ring_transfers + 1;
   endtask
 
+  // Sweep a core reset across one command's path, counting the commands it drops
+  task automatic reset_drop_sweep();
+    logic [47:0] frame;
+    logic [31:0] value;
+    bit answered;
+    int done_count;
+    int dropped_count;
+    done_count = 0;
+    dropped_count = 0;
+    for (int delay = 10; delay < 46; delay++) begin
+      back_read = back_write;
+      fork
+        ring_send({1'b0, 3'd0, 4'd0, ADDRESS_ID, 32'h0});
+        begin
+          repeat (delay) @(posedge clk);
+          #(0.3 * clk_period_ns);
+          rst_n = 1'b0;
+          reset_down_time = $realtime;
+        end
+      join
+      fork
+        core_reset_end(20.0);
+        ring_receive(frame, answered, 200);
+      join
+      if (!answered) begin
+        fail($sformatf("no answer to the command with the core reset %0d cycles after its header", delay));
+      end else if (frame[46:44] == 3'd2) begin
+        dropped_answers = dropped_answers + 1;
+        dropped_count = dropped_count + 1;
+      end else if (frame[46:44] == 3'd0 && frame[31:0] == UNIT_ID) begin
+        done_count = done_count + 1;
+      end else begin
+        fail($sformatf("command across the core reset %0d cycles after its header answered %h", delay, frame));
+      end
+      repeat (12) @(negedge ring_clk);
+      reg_expect(ADDRESS_RING_STATUS, dropped_answers << 8, 32'h0000_ff00,
+                 $sformatf("commands dropped with the core reset %0d cycles after the header", delay));
+    end
+    $display("reset sweep: %0d commands done, %0d dropped", done_count, dropped_count);
+  endtask
+
   task automatic test_crossing();
     watchdog_cycles = 120000;
     crossing_case(1'b1, 1'b1, 1'b0);
@@ -499,6 +621,7 @@
     crossing_case(1'b1, 1'b0, 1'b1);
     crossing_case(1'b0, 1'b1, 1'b1);
     crossing_case(1'b0, 1'b0, 1'b0);
+    reset_drop_sweep();
     stream_clear();
     stream_add_case();
     wait_stream(stream_budget());
@@ -579,6 +702,24 @@
     wait_cycles(200);
     if (back_read != back_write) fail("a frame sent during an answer was not dropped");
     reg_expect(ADDRESS_RING_STATUS, 32'h1, 32'hffff, "frames dropped during answers");
+
+    // A command that arrives while another is held is dropped and counted
+    $display("command arriving while one is held");
+    fork
+      begin
+        reg_read(ADDRESS_CU_COUNT, value);
+        if (value != 32'h0) fail($sformatf("CU count read %h with a second command dropped", value));
+      end
+      begin
+        wait (ring_request);
+        wait (!ring_request);
+        ring_send({1'b0, 3'd1, 4'd0, ADDRESS_CU_COUNT, 32'h0000_0077}, 1'b1);
+      end
+    join
+    wait_cycles(200);
+    if (back_read != back_write) fail("a command sent while one was held was answered");
+    reg_expect(ADDRESS_RING_STATUS, 32'h2, 32'hffff, "frames dropped during answers and held commands");
+    reg_expect(ADDRESS_CU_COUNT, 32'h0, 32'hffff_ffff, "CU count after a dropped write");
 
     // Register reads while CUs run
     $display("register reads while CUs run");

@@ -11,6 +11,27 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
 
+  // Wear out one word when +fakeram_fault_writes=N is given
+  // From its Nth write on, the word stores all ones. N = 1 is a plain stuck word, and a larger N puts the
+  // fault late in a BIST, where only the reads after that write can see it.
+  int fault_writes = 0;
+  int fault_address = 255;
+  int write_count = 0;
+  initial begin
+    if ($value$plusargs("fakeram_fault_writes=%d", fault_writes)) begin
+      if ($value$plusargs("fakeram_fault_address=%d", fault_address)) begin
+      end
+    end
+  end
+
+  function automatic logic [127:0] stored(input logic [7:0] address, input logic [127:0] word);
+    if (fault_writes > 0 && int'(address) == fault_address) begin
+      write_count = write_count + 1;
+      if (write_count >= fault_writes) word = '1;
+    end
+    return word;
+  endfunction
+
   // Write replaces the word, read returns the word before the edge
   always @(posedge clk) begin
     if (ce_in) begin
@@ -19,7 +40,7 @@ module fakeram_256x128 (
           memory[i] <= 'x;
         end
       end else if (we_in) begin
-        memory[addr_in] <= wd_in;
+        memory[addr_in] <= stored(addr_in, wd_in);
       end
       rd_out <= memory[addr_in];
     end else begin
