@@ -272,9 +272,11 @@ def check(chains, synchronizers, chain_count, balance_pct):
     for index, chain in enumerate(chains):
         flops = [cell for cell in chain["cells"] if cell["kind"] == "flop"]
         for position, cell in enumerate(flops):
+            # Flat netlists separate the hierarchy with dots and may escape brackets
+            name = cell["name"].replace("\\", "").replace(".", "/")
             for path in synchronizers:
-                if cell["name"].startswith(path + "/"):
-                    stage = STAGE.search(cell["name"][len(path):])
+                if name.startswith(path + "/"):
+                    stage = STAGE.search(name[len(path):])
                     owners[path].append((index, position, int(stage.group(1)) if stage else -1, len(flops)))
     for path in synchronizers:
         stages = sorted(owners.get(path, []), key=lambda entry: entry[2])

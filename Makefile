@@ -1,0 +1,106 @@
+# Azurite-AME build
+
+include flow/config.mk
+include tools/tools.mk
+
+BUILD ?= build
+DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+
+SYNTH_DIR = $(BUILD)/synth
+FLOORPLAN_DIR = $(BUILD)/floorplan
+PLACE_DIR = $(BUILD)/place
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
+FLOORPLAN_DB = $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
+PLACE_DB = $(PLACE_DIR)/$(DESIGN_NAME).odb
+PLACE_DEF = $(PLACE_DIR)/$(DESIGN_NAME).def
+
+export DESIGN_FILES SYNTH_DIR FLOORPLAN_DIR PLACE_DIR SYNTH_NETLIST FLOORPLAN_DB PLACE_DB
+export DESIGN_TOP = $(DESIGN_NAME)
+export SYNTH_SDC = constraints/func.sdc
+export SYNTH_THREADS = $(NUM_CORES)
+export SYNTH_HIERARCHY = 0
+
+.DELETE_ON_ERROR:
+
+.PHONY: synth synth-units floorplan place early check-floorplan test-floorplan-check equivalence ci-flow clean
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACE_DB)
+
+# Synthesize
+$(SYNTH_NETLIST): $(DESIGN_FILES) $(SDC_FILES) tools/synth.tcl flow/config.mk
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: $(words $(DESIGN_FILES)) files"
+	$(call run_synthesis,$(SYNTH_DIR))
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+
+# Report cells and area per unit from a synthesis that keeps the units apart
+synth-units: $(DESIGN_FILES) $(SDC_FILES) tools/synth.tcl flow/unit_report.tcl
+	@mkdir -p $(SYNTH_DIR)/units
+	$(call run_synthesis,$(SYNTH_DIR)/units,SYNTH_DIR=$(SYNTH_DIR)/units SYNTH_HIERARCHY=1)
+	$(call run_layout,$(SYNTH_DIR)/units/unit_report.log,flow/unit_report.tcl,UNIT_NETLIST=$(SYNTH_DIR)/units/$(DESIGN_NAME).v UNIT_REPORT=$(SYNTH_DIR)/units.rpt)
+	@cat $(SYNTH_DIR)/units.rpt
+
+# Floorplan, macros, pins, taps, grid and scan flops
+FLOORPLAN_SCRIPTS = $(addprefix flow/,floorplan.tcl libraries.tcl macros.tcl pins.tcl taps.tcl pdn.tcl scan_swap.tcl)
+PLACE_SCRIPTS = $(addprefix flow/,place.tcl libraries.tcl scan_stitch.tcl)
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) flow/config.mk
+	@mkdir -p $(FLOORPLAN_DIR)
+	@echo "floorplan: $(SYNTH_NETLIST)"
+	$(call run_layout,$(FLOORPLAN_DIR)/floorplan.log,flow/floorplan.tcl)
+	@grep -h "^floorplan:" $(FLOORPLAN_DIR)/floorplan.log
+
+# Place
+$(PLACE_DB): $(FLOORPLAN_DB) $(PLACE_SCRIPTS)
+	@mkdir -p $(PLACE_DIR)
+	@echo "placement: $(FLOORPLAN_DB)"
+	$(call run_layout,$(PLACE_DIR)/place.log,flow/place.tcl)
+	@grep -h "^place:" $(PLACE_DIR)/place.log
+
+# Check constraints and taps on the placed design
+early: $(PLACE_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+# Hold the placed design to the floorplan targets
+check-floorplan: $(PLACE_DB)
+	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --config flow/config.mk --cell-area $(FLOORPLAN_DIR)/cell_area.rpt \
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# Show the floorplan check failing on a moved macro
+test-floorplan-check: $(PLACE_DB)
+	python3 tests/floorplan/run_tests.py --def $(PLACE_DEF) --config flow/config.mk --cell-area $(FLOORPLAN_DIR)/cell_area.rpt \
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# Prove the placed netlist against the RTL
+equivalence: $(PLACE_DB)
+	$(call run_eqcheck,$(PLACE_DIR)/$(DESIGN_NAME).v)
+
+# Run the flow through placement as CI does
+ci-flow: synth floorplan place check-floorplan test-floorplan-check early equivalence
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR)
+
+include flow/later.mk
+include checks.mk
+
+# Run the sign-off function checks
+SIGNOFF_FUNCTION_OUT = $(BUILD)/signoff_function
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)
+
+# Check the reference model against its own width claims
+model-check:
+	python3 tests/model/check_model.py --quick
+
+# Run every CI check and count the outcomes
+TEST_TARGETS = model-check signoff-function synth floorplan place check-floorplan test-floorplan-check \
+               early equivalence checks test-checks
+test:
+	scripts/run_checks.sh $(TEST_TARGETS)
+
+.PHONY: signoff-function model-check test

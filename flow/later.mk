@@ -1,0 +1,80 @@
+# Azurite-AME clock tree, routing and final stages
+
+CTS_DIR = $(BUILD)/cts
+ROUTE_DIR = $(BUILD)/route
+FINAL_DIR = $(BUILD)/final
+CTS_DB = $(CTS_DIR)/$(DESIGN_NAME).odb
+GLOBAL_ROUTE_DB = $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb
+ROUTE_DB = $(ROUTE_DIR)/$(DESIGN_NAME).odb
+FINAL_DB = $(FINAL_DIR)/$(DESIGN_NAME).odb
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
+FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
+FINAL_PICTURE = $(FINAL_DIR)/$(DESIGN_NAME).png
+
+export CTS_DIR ROUTE_DIR FINAL_DIR CTS_DB GLOBAL_ROUTE_DB ROUTE_DB FINAL_DB FINAL_DEF FINAL_GDS FINAL_NETLIST
+
+# Clock tree settings
+# Skew is bounded so that the tree builder spends none of it on timing. The SRAM clock buffers
+# drive the macros' 25 fF clock pins alone, and the ring buffers delay the ring tree to the core tree.
+export CTS_MAX_SKEW = 30
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_SRAM_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_SRAM_LEAF_RADIUS = 15
+export CTS_RING_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_RING_MAX_BUFFERS = 12
+export CTS_RING_LAG = 10
+export CTS_SETUP_MARGIN = 0
+export CTS_HOLD_MARGIN = 5
+
+# Routing settings
+export ROUTE_LAYER_ADJUSTMENT = 0.2
+export ROUTE_SETUP_MARGIN = 0
+export ROUTE_HOLD_MARGIN = 3
+export ROUTE_LEAST_SLACK = -50
+export ROUTE_END_ITERATION = 64
+
+# Final settings
+# The rows are filled before detailed routing, with decap cells first, so that the router sees their metal.
+export FILL_CELLS = $(foreach vt,L SL R,$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)) \
+                      FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export FINAL_FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export LAYER_MAP_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_EMPTY_CELLS = fakeram_.*
+
+.PHONY: cts route final picture
+
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_GDS)
+picture: $(FINAL_PICTURE)
+
+# Build the clock trees and repair timing
+$(CTS_DB): $(PLACE_DB) flow/cts.tcl flow/scenes.tcl flow/later.mk
+	@mkdir -p $(CTS_DIR)
+	@echo "clock tree: $(PLACE_DB)"
+	$(call run_layout,$(CTS_DIR)/cts.log,flow/cts.tcl)
+	@grep -h "^cts" $(CTS_DIR)/cts.log
+
+# Route globally, then in detail
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/scenes.tcl flow/later.mk
+	@mkdir -p $(ROUTE_DIR)
+	@echo "routing: $(CTS_DB)"
+	$(call run_layout,$(ROUTE_DIR)/route.log,flow/route.tcl)
+	@grep -h "^route" $(ROUTE_DIR)/route.log
+
+# Fill, write the final views and stream the GDS
+$(FINAL_GDS): $(ROUTE_DB) flow/finish.tcl flow/scenes.tcl flow/stream.py flow/later.mk
+	@mkdir -p $(FINAL_DIR)
+	@echo "final: $(ROUTE_DB)"
+	$(call run_layout,$(FINAL_DIR)/final.log,flow/finish.tcl)
+	@grep -h "^final" $(FINAL_DIR)/final.log
+	python3 flow/stream.py > $(FINAL_DIR)/stream.log 2>&1 || (tail -20 $(FINAL_DIR)/stream.log; exit 1)
+	@grep -h "^stream" $(FINAL_DIR)/stream.log
+
+# Draw the routed layout
+$(FINAL_PICTURE): $(FINAL_GDS) flow/picture.py
+	python3 flow/picture.py $(FINAL_GDS) $@ > $(FINAL_DIR)/picture.log 2>&1 || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
+	@grep -h "^picture" $(FINAL_DIR)/picture.log

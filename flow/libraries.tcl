@@ -1,0 +1,6 @@
+# Library views
+
+# Read the slow corner
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
