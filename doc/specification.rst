@@ -42,10 +42,11 @@ result leaves on the east result port, and the last pass's prediction is
 drained on the east prediction port in CU order.
 
 ``LANES`` is the number of prediction samples that the interpolator, the
-gradient stage and the accumulators complete per cycle. It is 2. The first
-synthesis gave more than 50,000 cells at two lanes (see the run records), so
-the planned size is corrected to that figure and ``LANES`` is not raised. Other
-values are not implemented.
+gradient stage and the accumulators complete per cycle. It is 2, which is the
+floor of the design. The first synthesis at two lanes gave about 120,000 cells
+against a planned 50,000, mostly in the solver and the accumulators, so
+``LANES`` stays at 2 and the planned size is corrected to about 120,000 cells.
+Other values are not implemented.
 
 Sizes and formats
 -----------------
@@ -365,6 +366,55 @@ CUs already accepted are completed and drained, and the test runs only once no
 CU is running or loaded, the drain is finished and the result register is
 empty. The west ports stay closed during the test, and afterwards every store
 is empty.
+
+Floorplan
+---------
+
+The outline is sized from the first synthesis. 16,916 um2 of cells and
+19,663 um2 of macros at 52% utilization need 70,343 um2 of core. At an aspect
+of 1.6, long side east-west, and with the height rounded to whole rows of
+0.216 um times ten, the core is 335.664 x 209.520 um (52.01%), inside a die
+with a 2.16 um margin all round.
+
+=========================== =====================================================
+Region                      Contents
+=========================== =====================================================
+West strip (86 um)          port registers, ring node, register block, reset synchronizers
+North row, west part        reference store, four facing pairs, x 88.6 to 287.4 um
+North row, east part        prediction store, two stacks of two, facing across one channel
+South row, west part        original store, four facing pairs below the reference pairs
+Spine (83.5 um high)        vector stage, fetch and interpolator under the reference row,
+                            then gradient, MBIST, accumulators, solver and sequencer
+East edge                   result and drain registers, below the prediction stacks
+=========================== =====================================================
+
+The macros of a pair face each other across a 14 um channel, bank A mirrored
+(MY) and bank B unmirrored (R0), so that every macro's M4 pins open into the
+channel that holds its input register, capture register and BIST comparator.
+The channel's width comes from its load: two macros bring about 540 pins and
+about 600 flip-flops with their hold buffers, roughly 400 um2 of cells, which
+fill about half of the 11 um of rows left between the two 1.5 um halos. The
+back-to-back sides of neighbouring pairs have no pins and stand 3 um apart.
+Every macro keeps a 1.5 um halo, and every macro but the lower one of each
+prediction stack is flush with the north or south core edge. The lower
+prediction macros sit 3.024 um below the upper ones, which is 3 um rounded up
+to the 48 nm M4 track pitch so that their pins stay on the routing tracks.
+
+West ports enter on the west edge and east ports leave on the east edge below
+the prediction stacks. Data therefore flows west to east along the spine, and
+the wide reference reads run a short way south from each channel into the
+interpolator after their capture register. A tap cell is placed in every row,
+channel rows included, within the 30 um tap distance.
+
+Power grid
+----------
+
+M1 and M2 carry the cell rails. M5 straps (0.12 um on a 5.4 um pitch) run over
+cells and macros and join the macros' M4 supply stripes, and M8 and M9 (1.6 um
+on a 20 um pitch) carry the mesh. Signals use M1 to M7. The block's supply pins
+are its M9 straps, from which the static drop is measured. It must stay within
+3% of the supply on each rail in ``func`` and in ``mbist``, with every macro at
+its estimate (8 mW for a 256x128 macro, 5 mW for a 256x64 one).
 
 Verification
 ------------
