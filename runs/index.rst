@@ -1,0 +1,23 @@
+Runs
+====
+
+Each run below was made with the flow of its commit at a fixed thread count.
+Setup figures are for mode ``func`` at the slow corner with 5% OCV; hold is at
+the fast corner once clocks are propagated. Placement figures use ideal clocks.
+A record of each run that decided something follows the table.
+
+===== =================== ============ ========== ========== ========= ========== ======= ==========
+Run   Stage reached       WNS          TNS        Hold       Overflow  DRC        Cells   Area um2
+===== =================== ============ ========== ========== ========= ========== ======= ==========
+1     synthesis           (estimate)   (estimate) n/a        n/a       n/a        112,623 n/a
+2     placement, RVT      -143 ps      n/a        n/a        n/a       n/a        112,623 n/a
+2     placement, LVT      -38.9 ps     -0.89 ns   +8.9 ps    n/a       n/a        118,275 35,532
+3     placement, trial r2 -31.8 ps     -0.73 ns   n/a        n/a       n/a        n/a     n/a
+4     placement, repair   +29.3 ps     0          +6.5 ps    n/a       n/a        120,386 36,578
+===== =================== ============ ========== ========== ========= ========== ======= ==========
+
+Areas include the 19,663 um2 of macros.
+
+The records are, in order: first synthesis and the lane count, first
+placement and the threshold mix, RTL path fixes at placement, and timing
+repair at placement with flat synthesis.
