@@ -83,7 +83,7 @@ equivalence: $(PLACE_DB)
 ci-flow: synth floorplan place check-floorplan test-floorplan-check early equivalence
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
 
 include flow/later.mk
 include checks.mk

@@ -33,11 +33,12 @@ export ROUTE_SETUP_MARGIN = 0
 export ROUTE_HOLD_MARGIN = 3
 export ROUTE_LEAST_SLACK = -50
 export ROUTE_END_ITERATION = 64
-
-# Final settings
-# The rows are filled before detailed routing, with decap cells first, so that the router sees their metal.
+# The rows are filled before detailed routing, decap cells first, so that the router sees their metal.
+# Each threshold needs fillers of its own.
 export FILL_CELLS = $(foreach vt,L SL R,$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)) \
                       FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Final settings
 export FINAL_FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export LAYER_MAP_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \

@@ -35,7 +35,7 @@ proc propagate_clocks {} {
 }
 
 # Report a stage's timing and area
-# The figures are those of the functional mode; each other scene's worst slacks follow on one line.
+# The figures are those of the functional mode, and the worst slacks of the other scenes follow on one line.
 proc report_stage {stage} {
   set dir $::report_dir
   report_checks -path_delay max -scenes slow -group_path_count 40 -format end > $dir/${stage}_setup_end.rpt

@@ -1,6 +1,9 @@
 include = "signoff/azurite_ame.limits.toml"
 design = "design.json"
 
+# The block is large for the machine, so every tool gets three times its usual time.
+patience = 3
+
 [vars]
 power_mode = "func"
 power_workload = "test=smoke"
