@@ -14,10 +14,15 @@ Run   Stage reached       WNS          TNS        Hold       Overflow  DRC      
 2     placement, LVT      -38.9 ps     -0.89 ns   +8.9 ps    n/a       n/a        118,275 35,532
 3     placement, trial r2 -31.8 ps     -0.73 ns   n/a        n/a       n/a        n/a     n/a
 4     placement, repair   +29.3 ps     0          +6.5 ps    n/a       n/a        120,386 36,578
+5     trial route         +25.6 ps     0          -13.2 ps   0         0          n/a     n/a
+5     detailed route      +24.6 ps     0          +2.3 ps    0         0          150,674 59,661
 ===== =================== ============ ========== ========== ========= ========== ======= ==========
 
-Areas include the 19,663 um2 of macros.
+Areas include the 19,663 um2 of macros. DRC counts the router's own violations
+until the sign-off deck has run. Run 5's timing figures are sign-off's slack
+check, worst over the three modes.
 
 The records are, in order: first synthesis and the lane count, first
 placement and the threshold mix, RTL path fixes at placement, and timing
-repair at placement with flat synthesis.
+repair at placement with flat synthesis, and the clock trees, routing and
+first sign-off timing.
