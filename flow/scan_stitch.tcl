@@ -120,7 +120,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$domain eq "ring" && $kind eq "core"} {
       # Hold the ring data through the high phase
       set lockup [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] "scan_lockup_$chain"]
-      set lockup_net [odb::dbNet_create $block "scan_lockup_$chain"]
+      # The latch and its output net need different names, or a netlist reader sees one name twice.
+      set lockup_net [odb::dbNet_create $block "scan_lockup_q_$chain"]
       [$lockup findITerm D] connect $previous
       [$lockup findITerm CLK] connect $ring_clock_net
       [$lockup findITerm Q] connect $lockup_net
