@@ -83,10 +83,11 @@ equivalence: $(PLACE_DB)
 ci-flow: synth floorplan place check-floorplan test-floorplan-check early equivalence
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(BUILD)/views
 
 include flow/later.mk
 include checks.mk
+include flow/handoff.mk
 
 # Run the sign-off function checks
 SIGNOFF_FUNCTION_OUT = $(BUILD)/signoff_function

@@ -88,7 +88,9 @@ signoff-mbist:
 	  --only power,ir --out $(SIGNOFF_MBIST_OUT)
 
 # Run the project checks on the final layout
+# The chains are traced afresh, because a chain list from the placed design can be newer than the final database.
 checks-final:
+	rm -f $(SCAN_CHAINS) $(SCAN_HEADER)
 	$(MAKE) -k checks CHECK_STAGE_DIR=$(FINAL_DIR) CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_CLOCKS=propagated
 
 # Rebuild to GDS, sign off and check, and fail at the end on any miss

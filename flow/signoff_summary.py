@@ -34,7 +34,7 @@ for path in args.report:
         if check.get("status") not in ("pass", "n/a"):
             print("    %s %s" % (name, check.get("status")))
     figures = report.get("figures", {})
-    shown = ["%s %s" % (name, figures[name]) for name in FIGURES if name in figures]
+    shown = ["%s %.4g" % (name, figures[name]) for name in FIGURES if name in figures]
     if shown:
         print("    " + ", ".join(shown))
 

@@ -6,7 +6,7 @@ patience = 3
 
 [vars]
 power_mode = "func"
-power_workload = "test=smoke"
+power_workload = "test=workload"
 
 [files]
 synth = "build/synth/azurite_ame.v"
@@ -44,34 +44,51 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the ring_clk flops to the clk flops"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "desc_data[5]", "desc_data[6]", "desc_data[7]", "desc_data[8]", "desc_data[9]", "desc_data[10]",
+  "desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]", "desc_data[112]",
+  "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]",
+  "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]",
+  "desc_data[125]", "desc_data[126]", "desc_data[127]", "ref_data[120]", "ref_data[121]", "ref_data[122]",
+  "ref_data[123]", "ref_data[124]", "ref_data[125]", "ref_data[126]", "ref_data[127]", "orig_data[10]",
+  "orig_data[11]", "orig_data[12]", "orig_data[13]", "orig_data[14]", "orig_data[15]", "orig_data[26]",
+  "orig_data[27]", "orig_data[28]", "orig_data[29]", "orig_data[30]", "orig_data[31]", "orig_data[42]",
+  "orig_data[43]", "orig_data[44]", "orig_data[45]", "orig_data[46]", "orig_data[47]", "orig_data[58]",
+  "orig_data[59]", "orig_data[60]", "orig_data[61]", "orig_data[62]", "orig_data[63]"
+]
+reason = "reserved descriptor bits and the unused upper bits of each reference word and original sample field, which the interface says are ignored"
+
 [power]
 mode = "$power_mode"
 workload = "$power_workload"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["request_toggle", "response_toggle"]
-reason = "request and acknowledge toggles of the register ring crossing"
+from = ["u_register_block.response_toggle", "u_ring_node.request_toggle"]
+reason = "request and acknowledge toggles of the register ring crossing, each taken through a bit synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage[2]", "u_ring_reset.stage[2]"]
+modes = ["func", "mbist"]
+reason = "each domain's logic reset also resets the far end of the ring crossing, through a synchronizer in that domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["request_write", "request_address", "request_data", "response_status", "response_data"]
-reason = "command and answer words, held from their toggle until the other side acknowledges"
+from = ["u_register_block.response_dropped", "u_register_block.response_unknown", "u_register_block.response_data"]
+to = ["u_ring_node.captured_status", "u_ring_node.captured_data"]
+reason = "answer status and data, held from the acknowledge toggle until the next request, taken when the synchronized toggle changes"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n", "ring_logic_rst_n"]
-modes = ["func", "mbist"]
-reason = "each domain's logic reset also resets the far end of the ring crossing through a bit synchronizer"
+scheme = "qualified"
+from = ["u_ring_node.command", "u_ring_node.command_data[0]", "u_ring_node.command_address"]
+to = ["u_register_block.held_write", "u_register_block.held_data_lsb", "u_register_block.held_address"]
+reason = "command kind, address and write data, held from the request toggle until the acknowledge, taken when the synchronized toggle changes"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func", "mbist"]
 reason = "reset pins, sampled by three-stage synchronizers in their own domains"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n", "core_rst_n", "ring_logic_rst_n"]
-modes = ["shift"]
-reason = "test_mode routes the reset pins around the synchronizers, and the tester holds them during shift"

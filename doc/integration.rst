@@ -1,0 +1,236 @@
+Azurite-AME integration
+=======================
+
+You place ``azurite_ame`` in the encoder core as one hard block. Reference
+fetch abuts its west edge and mode decision sits across a channel on its east
+edge. This guide tells you which views the block is handed over with, what the
+block was closed to at its ports and supplies, and how to hold it in each mode.
+What the ports and registers do is specified in the interface document
+(Azurite-AME interface), and the function, clocking and floorplan in the
+specification (Azurite-AME specification).
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views/`` from the final
+layout that ``make final`` leaves in ``build/final/``.
+
+=========================== =========================================================
+File                        Contents
+=========================== =========================================================
+``azurite_ame.gds``         layout, a copy of the final GDS
+``azurite_ame.lef``         abstract: outline, signal and supply pins, obstructions
+``azurite_ame_slow.lib``    timing view at SS (0.63 V, 100 C), mode ``func``
+``azurite_ame_fast.lib``    timing view at FF, mode ``func``
+``azurite_ame.v``           final netlist, scan chains stitched, without fill cells
+``azurite_ame.spef``        parasitics extracted from the final layout
+``constraints/``            SDC of the modes ``func``, ``mbist`` and ``shift``
+=========================== =========================================================
+
+Each timing view is written in a session of its own, with one corner's
+libraries loaded, the final parasitics read and the clock trees propagated.
+With both corners in one session, the fast view would take the slow corner's
+minimum period, and with some tools its clock-to-output, which hides hold
+misses at your level. The views are written from
+a copy of the functional constraints without ``set_driving_cell``, because the
+model would otherwise count the slow input driver into every arc, the clock
+port's too. ``make views`` then checks that the clock-to-output of every
+``result_data`` bit and the minimum period of ``clk`` are larger in the slow
+view than in the fast one.
+
+The files in ``constraints/`` must stay together, because ``func.sdc``,
+``mbist.sdc`` and ``shift.sdc`` each set the mode's values and then source
+``common.tcl``. ``common.tcl`` sources the sign-off command's SDC helper for
+``at_mean_arrival``, which puts each port delay at the mean clock arrival at
+the registers once ``clock_tree_built`` is set. You need that helper on your
+machine to read them as they are.
+
+The timing views leave out exceptions that end on a clock (the ring crossing
+bounds), since the model has no paths inside the block. Every arc of the views
+starts or ends at a port.
+
+Figures of the views from ``make views``, on the layout of ``make final``:
+
+=================================================== ============== ==============
+Figure                                              Slow (SS)      Fast (FF)
+=================================================== ============== ==============
+Worst setup slack in the view's session             19.5 ps        300.6 ps
+Worst hold slack in the view's session              -1.5 ps        3.9 ps
+Minimum period of ``clk``                           985.2 ps       585.5 ps
+Clock tree delay from ``clk`` (latest arc)          300 to 351 ps  185 to 224 ps
+``result_data`` clock-to-output, least slew, load   372 to 567 ps  219 to 323 ps
+``clk`` pin capacitance                             13.9 fF        14.4 fF
+=================================================== ============== ==============
+
+The hold miss at SS lies on ``scan_in[15]`` into a scan input, and appears only
+because the session gives the port no driver and so a zero slew. With the
+``BUFx4_ASAP7_75t_L`` driver of the constraints, ``make final`` reports a
+worst hold slack of 2.4 ps at SS. The scan inputs
+keep their arcs in the ``func`` views, because a hold check at a scan input is
+not removed by holding ``scan_en`` at 0.
+
+Outline and pins
+----------------
+
+The abstract is a ``CLASS BLOCK`` macro of 339.984 x 213.840 um. Every layer
+that the block uses, M1 to M9, is blocked over the whole outline, so you route
+nothing across the block and reach its signal pins only at the west and east
+edges. The block carries signals on M1 to M7 and its supplies on M8 and M9.
+
+The 642 signal pins lie on M4 and M6 and abut the edge, 357 on the west edge
+and 285 on the east edge. The table gives the span of each group along its
+edge, measured from the south edge of the outline. Take the exact positions
+from the abstract.
+
+================================================ ==== ====== ==============
+Ports                                            Edge Layers Span in y (um)
+================================================ ==== ====== ==============
+``desc_data``                                    west M4, M6 5.7 to 210.7
+``ref_data``                                     west M4, M6 3.9 to 200.4
+``orig_data``                                    west M4, M6 4.4 to 36.6
+west valid and ready                             west M4, M6 97.2 to 102.0
+``scan_in``                                      west M4, M6 3.1 to 3.9
+``scan_en``                                      west M4     98.3
+``clk``                                          west M4     119.0
+``ring_clk``, ring inputs, resets, ``test_mode`` west M4, M6 60.5 to 63.4
+``result_data``                                  east M4, M6 86.1 to 121.8
+``pred_data``                                    east M4, M6 97.5 to 120.7
+east valid and ready                             east M4, M6 94.4 to 100.4
+``ring_out_*``                                   east M4, M6 59.6 to 62.0
+``scan_out``                                     east M4, M6 96.0 to 97.9
+================================================ ==== ====== ==============
+
+Clocks and resets
+-----------------
+
+================ ============ ========== =========================================
+Clock            Modes        Period     Notes
+================ ============ ========== =========================================
+``clk``          func, mbist  1004.7 ps  core and at-speed MBIST, 995.3 MHz
+``ring_clk``     func, mbist  4000 ps    register ring, asynchronous to ``clk``
+both             shift        10,000 ps  driven by the tester with one waveform
+================ ============ ========== =========================================
+
+Both clocks enter on the west edge and have their own trees inside the block.
+Their uncertainty was 30 ps for setup and 8 ps for hold. The views give the
+tree delays, so you balance your tree to the block's clock pin with them.
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
+synchronized inside the block in its own domain, with synchronous assertion
+and release, so you can drive them from either clock domain or from none. Each reset must be held low
+for at least 20 ns (Azurite-AME interface, section Resets), which is five
+``ring_clk`` periods and lets both ends of the ring crossing see a reset of
+either domain. The reset inputs were bounded to 1 ns with no hold check.
+
+Port budgets and loads
+----------------------
+
+The block was closed to the port delays below, which the constraints of each
+mode set. Each is the time that your side of the port may take, counted from
+the mean clock arrival at the block's registers, and the block's own side was
+closed in the rest of the period. The least delay of every port is 0.
+
+=================================== ============= ================= ===========
+Ports                               Clock         Delay             Output load
+=================================== ============= ================= ===========
+west data, valid and ready          ``clk``       400 ps            5 fF
+east data and valid                 ``clk``       450 ps            15 fF
+``result_ready``, ``pred_ready``    ``clk``       450 ps
+``ring_in_*``, ``ring_out_*``       ``ring_clk``  2 ns              5 fF
+scan ports and ``test_mode``        ``clk``       30% of the period 5 fF
+every port in ``shift``             both          3 ns (30%)
+=================================== ============= ================= ===========
+
+Every input was driven by ``BUFx4_ASAP7_75t_L``. Drive each input with a cell
+at least that strong, and keep the load of each output within the table, or
+time the port again with your own driver and load. Every port is registered
+inside the block and no path runs from an input to an output.
+
+Supply and IR drop
+------------------
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 17 of each,
+1.6 um wide on a 20 um pitch, running north to south from 2.2 to 211.7 um.
+Connect your grid to every strap. M8 and M9 carry the block's mesh and M5
+reaches the macros.
+
+The static drop is measured from the straps, with every macro at its
+estimate (8 mW for a 256x128 macro, 5 mW for a 256x64 one), and must stay
+within 3% of the supply on each rail in ``func`` and in ``mbist``
+(Azurite-AME specification, section Power grid). The drop of your grid down
+to the straps adds to the block's own, so the chip's budget for each rail is
+shared between the two levels. The block uses the share in the table below,
+and your grid must hold the rest.
+
+=========== ======== ========== ======== ===============================================
+Mode        Power    Drop VDD   Drop VSS Run
+=========== ======== ========== ======== ===============================================
+``func``    227.7 mW 1.62%      1.64%    sign-off power and IR, workload ``test=workload``
+``mbist``   208.0 mW 1.62%      1.64%    ``make signoff-mbist``, workload ``+test=mbist``
+=========== ======== ========== ======== ===============================================
+
+Both runs are the sign-off command's power and IR checks, at the typical
+corner, on the layout of ``make final``, with the testbench run given as the
+workload simulated on the final netlist. The ``mbist`` figure is the average over
+its whole testbench run of 13.9 us, of which the test on all 20 macros takes
+10.3 us and one CU follows it. In both modes about 180 mW of the power
+is in the macros at their estimates, and the worst drop lies at a macro, so
+both figures are estimates and differ by less than 0.01%.
+
+Modes
+-----
+
+================ ============== ============ ====================================
+Mode             ``test_mode``  ``scan_en``  BIST select
+================ ============== ============ ====================================
+``func``         0              0            0
+``mbist``        0              0            1
+``shift``        1              1            not used
+================ ============== ============ ====================================
+
+Tie or drive ``test_mode`` and ``scan_en`` low in the functional and MBIST
+modes, because the block was timed with both held at 0 there. The BIST select
+is a register inside the block. It is 0 after the core reset and rises only
+while a BIST requested through the register ring runs, so you hold it by not
+requesting a BIST. In ``test_mode`` the reset synchronizers are bypassed and
+the reset pins act directly, so the tester must hold both resets high during
+shift.
+
+Scan
+----
+
+The block has 16 scan chains, each from ``scan_in[i]`` on the west edge to
+``scan_out[i]`` on the east edge, shifted with ``scan_en`` and ``test_mode``
+high at up to 100 MHz on both clocks with one waveform. The chains of the final
+layout hold 1,112 or 1,113 flip-flops each (17,803 in all, the chain check of
+``make checks`` on the layout of ``make final``). The ASAP7 scan flip-flop has only an inverted
+output, so each flip-flop inverts the data that it passes on, and a chain of
+odd length returns its input inverted. One lockup latch sits where a
+chain passes from the ``ring_clk`` flip-flops to the ``clk`` flip-flops. The
+chain order is in the netlist.
+
+MBIST
+-----
+
+The memory BIST tests all 20 macros in parallel with March C- and four data
+backgrounds. You start it and read its results through the register ring
+(Azurite-AME interface, section Registers). Write 1 to bit 0 of ``CONTROL``, then
+read ``BIST_STATUS`` until ``done`` is set. ``BIST_FAIL`` holds one sticky
+fail bit a macro, and ``BIST_CYCLES`` the ``clk`` cycles that the test took.
+A request first closes ``desc_ready``, lets accepted CUs finish and drain, and
+only then runs the test, so you can request it at any time. The west ports
+were closed for 10,258 cycles in the testbench's MBIST run, against the
+specification's 12,000. That count came from the RTL in the sign-off bench
+check (``make signoff-function``) and again from the final netlist in the
+simulation of ``make signoff-mbist``.
+
+What is estimated
+-----------------
+
+The SRAM macros (``fakeram_256x128`` and ``fakeram_256x64``) have abstract
+views only. Their Liberty has a typical corner alone, which the block times at
+SS and FF with a 10% derate each way, so every figure that involves a macro
+pin, the functional SRAM-port slack among them, is an estimate. The macro
+cells in the GDS are empty, so you must merge the real macros' layout before
+your own DRC and LVS. The macros' power is the specification's estimate and
+not a measurement, and so are the IR-drop figures that rest on it.
