@@ -16,13 +16,23 @@ Run   Stage reached       WNS          TNS        Hold       Overflow  DRC      
 4     placement, repair   +29.3 ps     0          +6.5 ps    n/a       n/a        120,386 36,578
 5     trial route         +25.6 ps     0          -13.2 ps   0         0          n/a     n/a
 5     detailed route      +24.6 ps     0          +2.3 ps    0         0          150,674 59,661
+6     whole sign-off      +19.5 ps     0          +1.6 ps    0         0          150,674 59,661
 ===== =================== ============ ========== ========== ========= ========== ======= ==========
 
 Areas include the 19,663 um2 of macros. DRC counts the router's own violations
 until the sign-off deck has run. Run 5's timing figures are sign-off's slack
-check, worst over the three modes.
+check, worst over the three modes, and run 6's are the flow's own final report.
 
 The records are, in order: first synthesis and the lane count, first
 placement and the threshold mix, RTL path fixes at placement, and timing
-repair at placement with flat synthesis, and the clock trees, routing and
-first sign-off timing.
+repair at placement with flat synthesis, the clock trees, routing and first
+sign-off timing, and the first whole sign-off.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 65dca32 (``Shorten the gradient, accumulator,
+solver-update, coefficient and ready paths``), on which runs 4 to 6 were made.
+The final outline is a die of 339.984 x 213.840 um (72,702 um2) around a core
+of 335.664 x 209.520 um (70,328 um2). From here on, an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.

@@ -1,0 +1,59 @@
+Run 6: the first whole sign-off
+===============================
+
+The block was rebuilt from synthesis to GDS in an empty build folder (the
+flow of ``make final``, with the lockup latch's net renamed), and the whole
+sign-off ran on it at ``-j 3``. The layout reproduced run 5's figures: setup
++19.5 ps at SS and hold +1.6 ps at FF in the flow's own report, 150,674 cells
+and 188,427 fill and decap cells, no router violation.
+
+The first attempt on run 5's layout stopped in the netlist reader, because
+the scan stitcher had given the lockup latch and its output net one name
+(``scan_lockup_2``). That failed ``rtl``, ``structure``, ``crossings`` and
+``equiv`` at once, and the stitcher now names the net ``scan_lockup_q_2``.
+
+These checks failed in run 6, each with its cause and what followed:
+
+=========== ================================================= ======================================
+Check       Report                                            Cause and fix
+=========== ================================================= ======================================
+structure   59 unread inputs not listed                       reserved descriptor bits and unused
+                                                              sample bits, which the interface
+                                                              ignores; listed, and a rerun of
+                                                              ``--only structure`` passes
+crossings   50 unlisted crossings; 4 entries matched nothing  entries named registers that the flat
+                                                              netlist spells differently; renamed
+                                                              from the check's drafts
+crossings   ``reset/rst_n``: the pins reach 600 registers      under diagnosis, see below
+            as if through a one-stage synchronizer in mbist
+power, ir   the workload ``test=smoke`` is not a bench run    the workload is now ``test=workload``
+=========== ================================================= ======================================
+
+The reset finding: the synchronizer's test bypass (``test_mode ? pin :
+stage``) was merged by synthesis into complex gates, for example an
+``AO33x2`` whose second term is the pin gated by the inverted test mode. With
+``test_mode`` held at 0 that term is dead, and the ring crossing's own tests
+and the four-state reset check show the resets act only through the
+synchronizers. The check still traces the pin into the registers in mode
+``mbist``. Whether the bypass should stand as its own cell, so that the
+structure shows the case analysis plainly, is open.
+
+These passed: lock, size, design, grid, equiv (with ``scan_en`` at 0),
+placement (taps), lvs (metal traced to every pin, macros as black boxes),
+macros, bench and coverage. The checks still running when this record was
+written are listed as such in ``signoff/pending``.
+
+The power and drop figures come from an earlier run of ``--only power,ir``
+on run 5's layout with the net renamed by hand and the workload corrected:
+
+=========== ============== ================= =================
+Mode        Workload       Power             Drop VDD / VSS
+=========== ============== ================= =================
+func        test=workload  227.7 mW          1.622% / 1.636%
+mbist       +test=mbist    208.0 mW          1.622% / 1.636%
+=========== ============== ================= =================
+
+About 180 mW of either figure is macro power. The estimates of the
+specification add to 124 mW, so sign-off may count the macro estimate on top
+of the macros' own Liberty power. The worst drop lies at a macro in both
+modes. Both rest on the abstract macro models and are estimates.
