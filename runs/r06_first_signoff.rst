@@ -23,7 +23,8 @@ structure   59 unread inputs not listed                       reserved descripto
                                                               ``--only structure`` passes
 crossings   50 unlisted crossings; 4 entries matched nothing  entries named registers that the flat
                                                               netlist spells differently; renamed
-                                                              from the check's drafts
+                                                              from the check's drafts, and a rerun
+                                                              of ``--only crossings`` passes 8 of 9
 crossings   ``reset/rst_n``: the pins reach 600 registers      under diagnosis, see below
             as if through a one-stage synchronizer in mbist
 power, ir   the workload ``test=smoke`` is not a bench run    the workload is now ``test=workload``
@@ -35,8 +36,10 @@ stage``) was merged by synthesis into complex gates, for example an
 ``test_mode`` held at 0 that term is dead, and the ring crossing's own tests
 and the four-state reset check show the resets act only through the
 synchronizers. The check still traces the pin into the registers in mode
-``mbist``. Whether the bypass should stand as its own cell, so that the
-structure shows the case analysis plainly, is open.
+``mbist``, and in ``func`` it does not, where the BIST select held at 0 blocks
+the same merged gates. The next fix is to keep the bypass term in a cell of
+its own (an AND of the pin and ``test_mode``), which case analysis makes a
+constant 0, so that the structure shows the synchronizers plainly.
 
 These passed: lock, size, design, grid, equiv (with ``scan_en`` at 0),
 placement (taps), lvs (metal traced to every pin, macros as black boxes),
