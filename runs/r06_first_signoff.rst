@@ -43,8 +43,31 @@ constant 0, so that the structure shows the synchronizers plainly.
 
 These passed: lock, size, design, grid, equiv (with ``scan_en`` at 0),
 placement (taps), lvs (metal traced to every pin, macros as black boxes),
-macros, bench and coverage. The checks still running when this record was
-written are listed as such in ``signoff/pending``.
+macros, bench and coverage.
+
+The run had not ended when this record was written. Its timing sessions had
+written their reports, whose hold figures (+2.3 ps at FF, +4.3 at TT and +5.2
+at SS in every mode) equal run 5's slack check on the same layout. DRC had
+judged 25 of its 150 windows in about 50 minutes, and had found these rules
+outside the set that stock blocks break:
+
+=============== ========= =============================================
+Rule            Markers   Layer and kind
+=============== ========= =============================================
+M6.W.2          79        M6 width
+GCUT.AUX.1      70        gate cut
+M4.W.5          36        M4 width
+V7.M7.EN.1      31        V7 enclosure by M7
+M3.A.1          7         M3 area
+V1.M2.EN.2      6         V1 enclosure by M2
+M6.W.5          6         M6 width
+M2.A.1          4         M2 area
+(unnamed)       877       not yet read
+=============== ========= =============================================
+
+None of them is diagnosed yet. Gate-level simulation, mutants, the RTL
+comparison, routing, goals and the record had not reported, and they are not
+judged here.
 
 The power and drop figures come from an earlier run of ``--only power,ir``
 on run 5's layout with the net renamed by hand and the workload corrected:
