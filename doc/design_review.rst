@@ -10,7 +10,7 @@ reading of the plan. S1 to S4 are faults found in the first draft of the
 specification's arithmetic and fetch.
 
 Bench runs are named by their plusargs (``test=...``) and are listed in the
-test plan (Azurite-AME testbench plan).
+test plan (Top-level testbench).
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ test plan (Azurite-AME testbench plan).
      - One prediction region with in-order drain. A 64x64 CU, then two 16x16 CUs: the third CU's first write waits about 220 cycles for an undrained slot and its result is late.
      - high
      - The prediction store is a circular buffer of 256 slots, each CU's region after the previous one. Only a write to an undrained slot stalls.
-     - ``test=sequence`` (64x64, 16x16, 16x16, 32x16, every bound checked) and ``test=sequence_stall`` (``pred_ready`` held low: stall, no overwrite).
+     - ``test=sequence``: 64x64, 16x16, 16x16, 32x16 with every bound checked, then again with ``pred_ready`` held low for 5,000 cycles (stall, no overwrite).
    * - R3
      - Four-pass stop. The result carries v4 + d4 with the cost and prediction of v4.
      - medium
@@ -40,22 +40,22 @@ test plan (Azurite-AME testbench plan).
      - BIST start with a CU half loaded and a drain stalled. March C- overwrites both with no error.
      - medium
      - A request closes the descriptor port and waits until the block is empty and drained. Every store is empty afterwards.
-     - ``test=bist_traffic``.
+     - ``test=bist_busy``.
    * - R5
      - Toggle crossing after a reset of one domain. After an odd number of transfers both toggles are 1, and a core reset alone reruns the held command.
      - high
      - Both ends of the crossing are reset by either reset, each synchronized into its own domain. A command in flight across a core reset is answered with status 2.
-     - ``test=reset_core`` and ``test=reset_ring`` (odd and even transfer counts, command in flight, access in the first cycle after release).
+     - ``test=crossing`` (resets of each domain after odd and even transfer counts, command in flight) and ``test=reset`` (access in the first cycle after release).
    * - R6
      - Synchronous reset behind a closed clock gate. A drain stalled by ``pred_ready`` keeps its valid through a reset.
      - high
      - Every stage clock gate is forced open while its domain is in reset.
-     - ``test=reset_core`` under east backpressure, and the four-state reset simulation.
+     - ``test=reset``, with a core reset under east backpressure and one while the issue waits on undrained slots, and the four-state reset check (``make checks``).
    * - R7
      - A port takes a transfer at the edge where its logic enters reset.
      - medium
      - Three-stage synchronous reset. The second stage closes the ports one cycle before the third resets the logic.
-     - ``test=reset_ports`` asserts each reset with valid and ready high on every port.
+     - ``test=reset`` asserts each reset with valid and ready high on every port.
    * - R8
      - Channel rows beside macros get no well taps, and the upper rows of a tall channel lie beyond the 30 um tap distance.
      - high
@@ -80,7 +80,7 @@ test plan (Azurite-AME testbench plan).
      - A legal four-cycle core reset (4.02 ns) with the ring request toggle at 1. The core end is running again before the ring end, which samples every 4 ns, has cleared, so it repeats the old command, and a pulse this short can also be missed by the ring end.
      - high
      - Each reset pin must be held at least 20 ns (five ``ring_clk`` periods), so both ends of the crossing see the reset before either leaves it.
-     - ``test=reset_core`` applies the 20 ns minimum at several phases with the request toggle at 1 and checks that no command runs twice.
+     - ``test=crossing`` sweeps a 20 ns core reset in 36 steps across a read with the request toggle at 1 and checks that no command runs twice, and the ring node's unit test applies 16 such resets.
    * - C2
      - Nothing gave the size or the position of the reference window. A 16x16 CU with a 48x48 window hangs a block that waits for 1,024 beats, and a window around the undisplaced CU makes every fetch clamp.
      - high
@@ -95,7 +95,7 @@ test plan (Azurite-AME testbench plan).
      - No rule for a zero or near-zero pivot. A 6-parameter CU with only vertical edges has three zero rows, and a constant diagonal ramp leaves a rounding residue as pivot.
      - medium
      - A pivot below 1024 (after normalization to 24 bits) skips its unknown, whose update is zero.
-     - The ``degenerate`` case (flat, vertical edges only, constant ramp) in the model and the bench.
+     - The ``degenerate`` case (flat, vertical edges only, constant ramp) in the model and in ``test=cases``.
    * - S1
      - 4-parameter regressors scaled by W overflow the 40-bit sums when H > W. At W = 16, H = 64, ``(Gx y) >> 4`` reaches 2^15 and 1,024 products of 2^30 exceed 2^39.
      - high
@@ -110,9 +110,9 @@ test plan (Azurite-AME testbench plan).
      - A pivot just above the threshold gives an update of hundreds of pel, so the next pass predicts from the clamped window edge.
      - low
      - Each update component is limited to 256 (16 pel) per pass.
-     - The ``degenerate`` and ``edges`` cases.
+     - The ``degenerate`` and ``edges`` cases (``test=cases``, ``test=edges``).
    * - S4
      - At the top edge, rows ``Y0 - 2`` and ``Y0 - 1`` both clamp to row 0. Fetching clamped rows in pairs then reads one macro twice in a cycle.
      - medium
      - The fetch reads aligned row pairs and clamps the pair index, so each cycle reads each macro once.
-     - The ``edges`` case, and the front-end unit test of vectors that clamp on every edge.
+     - ``test=edges``, and the front-end unit test of vectors that clamp on every edge.
