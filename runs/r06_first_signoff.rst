@@ -12,6 +12,32 @@ the scan stitcher had given the lockup latch and its output net one name
 (``scan_lockup_2``). That failed ``rtl``, ``structure``, ``crossings`` and
 ``equiv`` at once, and the stitcher now names the net ``scan_lockup_q_2``.
 
+The verdict lines of the run, as far as it had reported:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 111 s
+    PASS  design       14 of 14 items passed, 132 s
+    FAIL  structure    6 of 7 items passed, 160 s
+    PASS  grid         7 of 7 items passed, 331 s
+    PASS  equiv        6 of 6 items passed, 537 s
+    PASS  placement    4 of 4 items passed, 627 s
+    FAIL  crossings    2 of 9 items passed, 838 s
+    ERROR power        0 of 1 items passed, 1327 s
+    ERROR ir           0 of 1 items passed, 1327 s
+    PASS  lvs          7 of 7 items passed, 1474 s
+    PASS  macros       11 of 11 items passed, 2672 s
+    PASS  bench        16 of 16 items passed, 3096 s
+    PASS  coverage     3 of 3 items passed, 3488 s
+    PASS  electrical   19 of 19 items passed, 5138 s
+    PASS  parasitics   3 of 3 items passed, 5139 s
+    PASS  slack        54 of 54 items passed, 5148 s
+    PASS  corners      14 of 14 items passed, 5149 s
+
 These checks failed in run 6, each with its cause and what followed:
 
 =========== ================================================= ======================================
