@@ -69,11 +69,12 @@ constant 0, so that the structure shows the synchronizers plainly.
 
 These passed: lock, size, design, grid, equiv (with ``scan_en`` at 0),
 placement (taps), lvs (metal traced to every pin, macros as black boxes),
-macros, bench and coverage.
+macros, bench, coverage, and the timing group's slack (54 items), electrical,
+corners and parasitics.
 
-The run had not ended when this record was written. Its timing sessions had
-written their reports, whose hold figures (+2.3 ps at FF, +4.3 at TT and +5.2
-at SS in every mode) equal run 5's slack check on the same layout. DRC had
+The run had not ended when this record was written. Its hold figures (+2.3 ps
+at FF, +4.3 at TT and +5.2 at SS in every mode) equal run 5's slack check on
+the same layout. DRC had
 judged 25 of its 150 windows in about 50 minutes, and had found these rules
 outside the set that stock blocks break:
 
