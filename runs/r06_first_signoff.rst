@@ -37,6 +37,7 @@ The verdict lines of the run, as far as it had reported:
     PASS  parasitics   3 of 3 items passed, 5139 s
     PASS  slack        54 of 54 items passed, 5148 s
     PASS  corners      14 of 14 items passed, 5149 s
+    PASS  routing      6 of 6 items passed, 5352 s
 
 These checks failed in run 6, each with its cause and what followed:
 
@@ -69,8 +70,8 @@ constant 0, so that the structure shows the synchronizers plainly.
 
 These passed: lock, size, design, grid, equiv (with ``scan_en`` at 0),
 placement (taps), lvs (metal traced to every pin, macros as black boxes),
-macros, bench, coverage, and the timing group's slack (54 items), electrical,
-corners and parasitics.
+macros, bench, coverage, routing (no router marker, open or short), and the
+timing group's slack (54 items), electrical, corners and parasitics.
 
 The run had not ended when this record was written. Its hold figures (+2.3 ps
 at FF, +4.3 at TT and +5.2 at SS in every mode) equal run 5's slack check on
