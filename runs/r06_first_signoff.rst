@@ -94,7 +94,7 @@ M2.A.1          4         M2 area
 =============== ========= =============================================
 
 None of them is diagnosed yet. Gate-level simulation, mutants, the RTL
-comparison, routing, goals and the record had not reported, and they are not
+comparison, goals and the record had not reported, and they are not
 judged here.
 
 The power and drop figures come from an earlier run of ``--only power,ir``
