@@ -29,8 +29,9 @@ if {$env(SYNTH_HIERARCHY)} {
 # Read constraints
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-# Keep the instantiated clock gates and the BIST select buffer
+# Keep the instantiated clock gates, the BIST select buffer and the reset bypass gates
 set_dont_touch [get_cells -hierarchical *u_select_buffer]
+set_dont_touch [get_cells -hierarchical *u_bypass_gate]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
 # Synthesize
