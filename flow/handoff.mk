@@ -12,6 +12,8 @@ VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_SPEF=$(F
             VIEWS_SDC=$(VIEWS_SDC_DIR)/func.sdc
 
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv, which is then committed by hand
+SIGNOFF_FLAGS ?=
 SIGNOFF_MAIN_OUT = $(BUILD)/signoff/$(DESIGN_NAME)
 SIGNOFF_MBIST_OUT = $(BUILD)/signoff_mbist
 SIGNOFF_SUMMARY = $(BUILD)/signoff_summary.txt
@@ -80,7 +82,7 @@ test-check-views: $(VIEWS_LIBS) $(VIEWS_DIR)/test/$(DESIGN_NAME)_both.lib
 
 # Run the whole sign-off
 signoff-main:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Run power and drop with every macro in BIST
 signoff-mbist:
