@@ -34,6 +34,9 @@ export SYNTH_HIERARCHICAL = 1
 
 # Floorplan
 export CORE_UTILIZATION = 52
+# The outline frozen with the RTL, which the utilization sized at 52.01% on the netlist of run 4
+export DIE_AREA = 0 0 339.984 213.840
+export CORE_AREA = 2.16 2.16 337.824 211.680
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 1.08
 export PLACE_SITE = asap7sc7p5t

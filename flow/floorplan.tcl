@@ -32,18 +32,23 @@ set report [open $::env(FLOORPLAN_DIR)/cell_area.rpt w]
 puts $report [format "cells %d area_um2 %.1f macros %.1f" [llength [$block getInsts]] $cell_area $macro_area]
 close $report
 
-# Size the core from the utilization and the aspect ratio
+# Take the outline frozen with the RTL, or size the core from the utilization and the aspect ratio
 # Height snaps to 2.16 um, a multiple of the row, the M4 track and the site grids, and width to 0.432 um.
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [expr {sqrt($core_target / $::env(CORE_ASPECT_RATIO))}]
-set core_height [expr {round($core_width * $::env(CORE_ASPECT_RATIO) / 2.16) * 2.16}]
-set core_width [expr {round($core_target / $core_height / 0.432) * 0.432}]
-set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+if {[info exists ::env(DIE_AREA)] && [info exists ::env(CORE_AREA)]} {
+  set die_area $::env(DIE_AREA)
+  set core_area $::env(CORE_AREA)
+  set core_width [expr {[lindex $core_area 2] - [lindex $core_area 0]}]
+  set core_height [expr {[lindex $core_area 3] - [lindex $core_area 1]}]
+} else {
+  set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+  set core_width [expr {sqrt($core_target / $::env(CORE_ASPECT_RATIO))}]
+  set core_height [expr {round($core_width * $::env(CORE_ASPECT_RATIO) / 2.16) * 2.16}]
+  set core_width [expr {round($core_target / $core_height / 0.432) * 0.432}]
+  set margin 2.16
+  set die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+  set core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+}
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $die_area -core_area $core_area
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height \
