@@ -8,6 +8,8 @@ DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 
+include flow/stamps.mk
+
 SYNTH_DIR = $(BUILD)/synth
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
@@ -31,7 +33,8 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 
 # Synthesize
-$(SYNTH_NETLIST): $(DESIGN_FILES) $(SDC_FILES) tools/synth.tcl flow/config.mk
+$(call stage_stamp,synth,,$(DESIGN_FILES) $(SDC_FILES) tools/synth.tcl)
+$(SYNTH_NETLIST): $(call stamp,synth)
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: $(words $(DESIGN_FILES)) files"
 	$(call run_synthesis,$(SYNTH_DIR))
@@ -48,14 +51,16 @@ synth-units: $(DESIGN_FILES) $(SDC_FILES) tools/synth.tcl flow/unit_report.tcl
 FLOORPLAN_SCRIPTS = $(addprefix flow/,floorplan.tcl libraries.tcl macros.tcl pins.tcl taps.tcl pdn.tcl scan_swap.tcl)
 PLACE_SCRIPTS = $(addprefix flow/,place.tcl libraries.tcl scan_stitch.tcl)
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) flow/config.mk
+$(call stage_stamp,floorplan,synth,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS))
+$(FLOORPLAN_DB): $(call stamp,floorplan)
 	@mkdir -p $(FLOORPLAN_DIR)
 	@echo "floorplan: $(SYNTH_NETLIST)"
 	$(call run_layout,$(FLOORPLAN_DIR)/floorplan.log,flow/floorplan.tcl)
 	@grep -h "^floorplan:" $(FLOORPLAN_DIR)/floorplan.log
 
 # Place
-$(PLACE_DB): $(FLOORPLAN_DB) $(PLACE_SCRIPTS)
+$(call stage_stamp,place,floorplan,$(FLOORPLAN_DB) $(SDC_FILES) $(PLACE_SCRIPTS))
+$(PLACE_DB): $(call stamp,place)
 	@mkdir -p $(PLACE_DIR)
 	@echo "placement: $(FLOORPLAN_DB)"
 	$(call run_layout,$(PLACE_DIR)/place.log,flow/place.tcl)
@@ -83,7 +88,8 @@ equivalence: $(PLACE_DB)
 ci-flow: synth floorplan place check-floorplan test-floorplan-check early equivalence
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(BUILD)/views
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(BUILD)/views \
+	  $(STAMPS)
 
 include flow/later.mk
 include checks.mk

@@ -23,40 +23,44 @@ MBIST_WORKLOAD ?= +test=mbist
 
 views: $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_COPIES) $(VIEWS_SDC) check-views
 
-# Copy the layout, netlist and parasitics
-$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS)
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# Stamp the final layout, its netlist and parasitics, the constraints and the view script
+$(call stage_stamp,views,final,$(FINAL_GDS) $(SDC_FILES) flow/views.tcl,$(FINAL_DB) $(FINAL_NETLIST) $(FINAL_SPEF))
+VIEWS_STAMP = $(call stamp,views)
 
-$(VIEWS_DIR)/$(DESIGN_NAME).v: $(FINAL_GDS)
+# Copy the layout, netlist and parasitics
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_STAMP)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_GDS) $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_NETLIST) $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME).spef: $(FINAL_GDS)
+$(VIEWS_DIR)/$(DESIGN_NAME).spef: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_SPEF) $@
 
 # Deliver the constraints of every mode
-$(VIEWS_DIR)/constraints/%: constraints/%
+$(VIEWS_DIR)/constraints/%: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)/constraints
-	cp $< $@
+	cp constraints/$* $@
 
 # Copy the constraints without input drivers
 # The timing model would otherwise count the slow driver into every arc, the clock port's too.
-$(VIEWS_SDC_DIR)/%: constraints/%
+$(VIEWS_SDC_DIR)/%: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_SDC_DIR)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/$* > $@
 	@if grep -n set_driving_cell $@; then echo "$@: a driving cell is left"; rm -f $@; exit 1; fi
 
 # Write the abstract
-$(VIEWS_LEF): $(FINAL_GDS) flow/views.tcl
+$(VIEWS_LEF): $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: abstract of $(FINAL_DB)"
 	$(call run_layout,$(VIEWS_DIR)/abstract.log,flow/views.tcl,$(VIEWS_ENV) VIEWS_STEP=abstract)
 	@grep -h "^views:" $(VIEWS_DIR)/abstract.log
 
 # Write one timing view a session, each with one corner loaded
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_GDS) flow/views.tcl $(addprefix $(VIEWS_SDC_DIR)/,$(notdir $(SDC_FILES)))
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_STAMP) | $(addprefix $(VIEWS_SDC_DIR)/,$(notdir $(SDC_FILES)))
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: $* timing of $(FINAL_DB)"
 	$(call run_layout,$(VIEWS_DIR)/timing_$*.log,flow/views.tcl,$(VIEWS_ENV) VIEWS_STEP=timing VIEWS_CORNER=$*)
@@ -67,7 +71,7 @@ check-views: $(VIEWS_LIBS)
 	python3 flow/compare_views.py --slow $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib --fast $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
 
 # Write a fast view with both corners loaded
-$(VIEWS_DIR)/test/$(DESIGN_NAME)_both.lib: $(FINAL_GDS) flow/views.tcl $(addprefix $(VIEWS_SDC_DIR)/,$(notdir $(SDC_FILES)))
+$(VIEWS_DIR)/test/$(DESIGN_NAME)_both.lib: $(VIEWS_STAMP) | $(addprefix $(VIEWS_SDC_DIR)/,$(notdir $(SDC_FILES)))
 	@mkdir -p $(VIEWS_DIR)/test
 	$(call run_layout,$(VIEWS_DIR)/test/timing_both.log,flow/views.tcl,$(VIEWS_ENV) VIEWS_DIR=$(VIEWS_DIR)/test VIEWS_STEP=timing VIEWS_CORNER=both)
 

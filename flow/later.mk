@@ -53,21 +53,24 @@ final: $(FINAL_GDS)
 picture: $(FINAL_PICTURE)
 
 # Build the clock trees and repair timing
-$(CTS_DB): $(PLACE_DB) flow/cts.tcl flow/scenes.tcl flow/later.mk
+$(call stage_stamp,cts,place,$(PLACE_DB) $(SDC_FILES) flow/cts.tcl flow/scenes.tcl)
+$(CTS_DB): $(call stamp,cts)
 	@mkdir -p $(CTS_DIR)
 	@echo "clock tree: $(PLACE_DB)"
 	$(call run_layout,$(CTS_DIR)/cts.log,flow/cts.tcl)
 	@grep -h "^cts" $(CTS_DIR)/cts.log
 
 # Route globally, then in detail
-$(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/scenes.tcl flow/later.mk
+$(call stage_stamp,route,cts,$(CTS_DB) $(SDC_FILES) flow/route.tcl flow/scenes.tcl)
+$(ROUTE_DB): $(call stamp,route)
 	@mkdir -p $(ROUTE_DIR)
 	@echo "routing: $(CTS_DB)"
 	$(call run_layout,$(ROUTE_DIR)/route.log,flow/route.tcl)
 	@grep -h "^route" $(ROUTE_DIR)/route.log
 
 # Fill, write the final views and stream the GDS
-$(FINAL_GDS): $(ROUTE_DB) flow/finish.tcl flow/scenes.tcl flow/stream.py flow/later.mk
+$(call stage_stamp,final,route,$(ROUTE_DB) $(SDC_FILES) flow/finish.tcl flow/scenes.tcl flow/stream.py)
+$(FINAL_GDS): $(call stamp,final)
 	@mkdir -p $(FINAL_DIR)
 	@echo "final: $(ROUTE_DB)"
 	$(call run_layout,$(FINAL_DIR)/final.log,flow/finish.tcl)
@@ -76,6 +79,7 @@ $(FINAL_GDS): $(ROUTE_DB) flow/finish.tcl flow/scenes.tcl flow/stream.py flow/la
 	@grep -h "^stream" $(FINAL_DIR)/stream.log
 
 # Draw the routed layout
-$(FINAL_PICTURE): $(FINAL_GDS) flow/picture.py
+$(call stage_stamp,picture,final,$(FINAL_GDS) flow/picture.py)
+$(FINAL_PICTURE): $(call stamp,picture)
 	python3 flow/picture.py $(FINAL_GDS) $@ > $(FINAL_DIR)/picture.log 2>&1 || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
 	@grep -h "^picture" $(FINAL_DIR)/picture.log
