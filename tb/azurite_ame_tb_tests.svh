@@ -168,6 +168,7 @@
     int fall;
     int rise;
     int fault_writes;
+    int clean_backgrounds;
     bit faulty;
     faulty = $value$plusargs("fakeram_fault_writes=%d", fault_writes);
     expected_status = faulty ? 4'b1001 : 4'b0001;
@@ -189,6 +190,19 @@
     stream_clear();
     stream_add_case();
     watchdog_cycles = cycle + 40000;
+
+    // Read the fail bits before a faulty word can exist
+    // A background takes 2,560 cycles and writes every word five times, and at most four writes land before the
+    // power-up reset reaches the wrappers. A word that fails from its write N therefore reads wrong no earlier
+    // than background (N - 5) / 5, and the read is sent 1,680 cycles before that background starts.
+    clean_backgrounds = faulty ? (fault_writes - 5) / 5 : 4;
+    if (clean_backgrounds > 3) clean_backgrounds = 3;
+    if (clean_backgrounds >= 1) begin
+      while (cycle < issued + 2560 * clean_backgrounds - 1680) @(negedge clk);
+      reg_expect(ADDRESS_BIST_FAIL, 32'h0, 32'h000f_ffff,
+                 $sformatf("BIST fail bits %0d cycles after the request, before background %0d", cycle - issued,
+                           clean_backgrounds));
+    end
     bist_wait_done(15000, value);
     if (value[3:0] != expected_status) fail($sformatf("BIST status %h after the test", value));
     reg_expect(ADDRESS_BIST_FAIL, expected_fail, 32'h000f_ffff, "BIST fail bits");
