@@ -63,7 +63,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=mbist +fakeram_fault_writes=20",
+      "+test=mbist +fakeram_fault_writes=20 +fakeram_fault_from_ns=100",
       "+test=sizes",
       "+test=edges",
       "+test=cases +cases=degenerate,zero_first",

@@ -354,6 +354,11 @@ checkerboard, row stripe, column stripe) on all 20 macros in parallel::
 
     up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
+The backgrounds run in the order listed. At polarity 0 the solid background
+is all zeros, the checkerboard has its odd bits set and inverted at odd
+addresses, the row stripe is zeros at even addresses and ones at odd ones, and
+the column stripe has its odd bits set in every word. Polarity 1 inverts each.
+
 That takes 40 x 256 = 10,240 cycles plus the pipeline, against 12,000. It
 broadcasts a narrow command (operation, address, polarity, background) through
 one register stage in each wrapper. Each wrapper expands the background,

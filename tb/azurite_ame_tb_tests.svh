@@ -4,6 +4,7 @@
   int dropped_answers = 0;
   realtime reset_down_time;
   int unsigned release_cycle = 0;
+  realtime power_up_release_time;
 
   // Edges after the first with ring_rst_n high before a header is sent
   localparam int RING_HEADER_DELAY = 3;
@@ -15,6 +16,7 @@
     #40;
     @(negedge clk);
     rst_n = 1'b1;
+    power_up_release_time = $realtime;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     ring_watch = 1'b1;
@@ -168,15 +170,24 @@
     int fall;
     int rise;
     int fault_writes;
-    int clean_backgrounds;
+    real fault_from_ns;
+    int clean_cycles;
+    int clean_limit;
     bit faulty;
+    bit counted_from;
     faulty = $value$plusargs("fakeram_fault_writes=%d", fault_writes);
+    counted_from = $value$plusargs("fakeram_fault_from_ns=%f", fault_from_ns);
     expected_status = faulty ? 4'b1001 : 4'b0001;
     expected_fail = faulty ? 32'h000f_ffff : 32'h0;
     if (faulty) $display("word 255 of every macro stores all ones from its write %0d on", fault_writes);
     reg_expect(ADDRESS_ID, UNIT_ID, 32'hffff_ffff, "ID");
     reg_expect(ADDRESS_BIST_STATUS, 32'h0, 32'hf, "BIST status before the test");
     issued = cycle;
+
+    // Check that the fault counts every BIST write and no write before the reset
+    if (faulty && counted_from && (fault_from_ns < power_up_release_time || fault_from_ns > $realtime))
+      fail($sformatf("fault writes counted from %0.1f ns, outside the reset release at %0t and the request at %0t",
+                     fault_from_ns, power_up_release_time, $realtime));
     reg_write(ADDRESS_CONTROL, 32'h1);
     fall = -1;
     for (int unsigned c = issued; c <= cycle; c++)
@@ -192,16 +203,21 @@
     watchdog_cycles = cycle + 40000;
 
     // Read the fail bits before a faulty word can exist
-    // A background takes 2,560 cycles and writes every word five times, and at most four writes land before the
-    // power-up reset reaches the wrappers. A word that fails from its write N therefore reads wrong no earlier
-    // than background (N - 5) / 5, and the read is sent 1,680 cycles before that background starts.
-    clean_backgrounds = faulty ? (fault_writes - 5) / 5 : 4;
-    if (clean_backgrounds > 3) clean_backgrounds = 3;
-    if (clean_backgrounds >= 1) begin
-      while (cycle < issued + 2560 * clean_backgrounds - 1680) @(negedge clk);
+    // A background takes 2,560 cycles and writes every word five times. When every write counts, at most four
+    // land before the power-up reset reaches the wrappers, so a word that fails from its write N reads wrong no
+    // earlier than background (N - 5) / 5. With +fakeram_fault_from_ns write N is the BIST's own, and the word is
+    // next read in element (N - 1) mod 5 + 1 of background (N - 1) / 5, which for N = 20 is the last element,
+    // from cycle 9,984. The read is sent 1,680 cycles early.
+    clean_limit = counted_from ? 9984 : 7680;
+    if (!faulty) clean_cycles = clean_limit;
+    else if (counted_from) clean_cycles = 2560 * ((fault_writes - 1) / 5) + 256 + 512 * ((fault_writes - 1) % 5);
+    else clean_cycles = 2560 * ((fault_writes - 5) / 5);
+    if (clean_cycles > clean_limit) clean_cycles = clean_limit;
+    if (clean_cycles > 1680) begin
+      while (cycle < issued + clean_cycles - 1680) @(negedge clk);
       reg_expect(ADDRESS_BIST_FAIL, 32'h0, 32'h000f_ffff,
-                 $sformatf("BIST fail bits %0d cycles after the request, before background %0d", cycle - issued,
-                           clean_backgrounds));
+                 $sformatf("BIST fail bits %0d cycles after the request, before a read can see the fault",
+                           cycle - issued));
     end
     bist_wait_done(15000, value);
     if (value[3:0] != expected_status) fail($sformatf("BIST status %h after the test", value));

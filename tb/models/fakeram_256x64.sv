@@ -13,19 +13,24 @@ module fakeram_256x64 (
 
   // Wear out one word when +fakeram_fault_writes=N is given
   // From its Nth write on, the word stores all ones. N = 1 is a plain stuck word, and a larger N puts the
-  // fault late in a BIST, where only the reads after that write can see it.
+  // fault late in a BIST, where only the reads after that write can see it. With +fakeram_fault_from_ns=T
+  // only writes from time T on are counted, which leaves out the writes that a random or all-ones start
+  // makes before the reset reaches the wrapper.
   int fault_writes = 0;
   int fault_address = 255;
+  real fault_from_ns = 0.0;
   int write_count = 0;
   initial begin
     if ($value$plusargs("fakeram_fault_writes=%d", fault_writes)) begin
       if ($value$plusargs("fakeram_fault_address=%d", fault_address)) begin
       end
+      if ($value$plusargs("fakeram_fault_from_ns=%f", fault_from_ns)) begin
+      end
     end
   end
 
   function automatic logic [63:0] stored(input logic [7:0] address, input logic [63:0] word);
-    if (fault_writes > 0 && int'(address) == fault_address) begin
+    if (fault_writes > 0 && int'(address) == fault_address && $realtime >= fault_from_ns * 1ns) begin
       write_count = write_count + 1;
       if (write_count >= fault_writes) word = '1;
     end
