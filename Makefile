@@ -88,7 +88,7 @@ equivalence: $(PLACE_DB)
 ci-flow: synth floorplan place check-floorplan test-floorplan-check early equivalence
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(BUILD)/views \
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(BUILD)/views \
 	  $(STAMPS)
 
 include flow/later.mk

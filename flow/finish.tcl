@@ -3,9 +3,9 @@
 set_thread_count $::env(NUM_CORES)
 set report_dir $::env(FINAL_DIR)
 
-# Read the routed design in every mode at the slow and fast corners
+# Read the patched design in every mode at the slow and fast corners
 source flow/scenes.tcl
-read_db $::env(ROUTE_DB)
+read_db $::env(ECO_DB)
 set ::clock_tree_built 1
 read_modes
 propagate_clocks

@@ -2,17 +2,20 @@
 
 CTS_DIR = $(BUILD)/cts
 ROUTE_DIR = $(BUILD)/route
+ECO_DIR = $(BUILD)/eco
 FINAL_DIR = $(BUILD)/final
 CTS_DB = $(CTS_DIR)/$(DESIGN_NAME).odb
 GLOBAL_ROUTE_DB = $(ROUTE_DIR)/$(DESIGN_NAME)_global.odb
 ROUTE_DB = $(ROUTE_DIR)/$(DESIGN_NAME).odb
+ROUTE_SPEF = $(ROUTE_DIR)/$(DESIGN_NAME).spef
+ECO_DB = $(ECO_DIR)/$(DESIGN_NAME).odb
 FINAL_DB = $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
 FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
 FINAL_PICTURE = $(FINAL_DIR)/$(DESIGN_NAME).png
 
-export CTS_DIR ROUTE_DIR FINAL_DIR CTS_DB GLOBAL_ROUTE_DB ROUTE_DB FINAL_DB FINAL_DEF FINAL_GDS FINAL_NETLIST
+export CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR CTS_DB GLOBAL_ROUTE_DB ROUTE_DB ROUTE_SPEF ECO_DB FINAL_DB FINAL_DEF FINAL_GDS FINAL_NETLIST
 
 # Clock tree settings
 # Skew is bounded so that the tree builder spends none of it on timing. The SRAM clock buffers
@@ -38,6 +41,12 @@ export ROUTE_END_ITERATION = 64
 export FILL_CELLS = $(foreach vt,L SL R,$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)) \
                       FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
+# ECO settings
+# The last hold endpoints get delay cells on the routed database, to a margin that covers the gap between the
+# router's extraction and sign-off's.
+export ECO_HOLD_MARGIN = 7
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
+
 # Final settings
 export FINAL_FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export LAYER_MAP_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -45,10 +54,11 @@ export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DI
                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export GDS_EMPTY_CELLS = fakeram_.*
 
-.PHONY: cts route final picture
+.PHONY: cts route eco final picture
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_GDS)
 picture: $(FINAL_PICTURE)
 
@@ -68,11 +78,19 @@ $(ROUTE_DB): $(call stamp,route)
 	$(call run_layout,$(ROUTE_DIR)/route.log,flow/route.tcl)
 	@grep -h "^route" $(ROUTE_DIR)/route.log
 
+# Repair the last hold endpoints on the routed database
+$(call stage_stamp,eco,route,$(ROUTE_DB) $(SDC_FILES) flow/eco.tcl flow/scenes.tcl,$(ROUTE_SPEF))
+$(ECO_DB): $(call stamp,eco)
+	@mkdir -p $(ECO_DIR)
+	@echo "eco: $(ROUTE_DB)"
+	$(call run_layout,$(ECO_DIR)/eco.log,flow/eco.tcl)
+	@grep -h "^eco" $(ECO_DIR)/eco.log
+
 # Fill, write the final views and stream the GDS
-$(call stage_stamp,final,route,$(ROUTE_DB) $(SDC_FILES) flow/finish.tcl flow/scenes.tcl flow/stream.py)
+$(call stage_stamp,final,eco,$(ECO_DB) $(SDC_FILES) flow/finish.tcl flow/scenes.tcl flow/stream.py)
 $(FINAL_GDS): $(call stamp,final)
 	@mkdir -p $(FINAL_DIR)
-	@echo "final: $(ROUTE_DB)"
+	@echo "final: $(ECO_DB)"
 	$(call run_layout,$(FINAL_DIR)/final.log,flow/finish.tcl)
 	@grep -h "^final" $(FINAL_DIR)/final.log
 	python3 flow/stream.py > $(FINAL_DIR)/stream.log 2>&1 || (tail -20 $(FINAL_DIR)/stream.log; exit 1)
