@@ -417,9 +417,9 @@ Power grid
 M1 and M2 carry the cell rails. M5 straps (0.12 um on a 5.4 um pitch) run over
 cells and macros and join the macros' M4 supply stripes, and M8 and M9 (1.6 um
 on a 20 um pitch) carry the mesh. The mesh climbs one layer at a time: M6
-straps (0.288 um) lie under the M8 straps, and M7 straps (0.288 um on a 10.8 um
-pitch) join them to M8, so that no via stack leaves an M6 or M7 pad outside the
-layer's width rules. Signals use M1 to M7. The block's supply pins
+straps (0.576 um) lie under the M8 straps, and M7 straps (0.288 um on the M5
+straps' 5.4 um pitch) join them to M8, so that no via stack leaves an M6 or M7
+pad outside the layer's width rules. Signals use M1 to M7. The block's supply pins
 are its M9 straps, from which the static drop is measured. It must stay within
 3% of the supply on each rail in ``func`` and in ``mbist``, with every macro at
 its estimate (8 mW for a 256x128 macro, 5 mW for a 256x64 one).
