@@ -39,6 +39,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
 
+[[retimed]]
+registers = [
+  "u_accumulator.pair_sum*", "u_gradient.rotation_*", "u_gradient.weight_*", "u_gradient.gradient_magnitude*",
+  "u_gradient.gradient_error*", "u_interpolator.sum_left*", "u_interpolator.sum_right*", "u_solver.eliminate1_*",
+  "u_solver.update0_sum*", "u_solver.scale1_*", "u_solver.u_reciprocal.stage0_*"
+]
+reason = "synthesis moves these pipeline registers into the multiplier and adder trees ahead of them; the sequential equivalence proof of the placed netlist against the RTL (make equivalence, guided by the synthesis stages) covers them"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
