@@ -34,12 +34,44 @@ proc hold_endpoints {margin} {
   return $pins
 }
 
+# Open the rows and the global routes for edits
+remove_fillers
+global_route -start_incremental
+
+# Read a test input's value in a mode's constraints
+proc mode_value {mode name} {
+  set channel [open constraints/$mode.sdc]
+  set text [read $channel]
+  close $channel
+  if {![regexp "set ${name}_value (\[01\])" $text -> value]} {
+    error "eco: constraints/$mode.sdc sets no ${name}_value"
+  }
+  return $value
+}
+
+# Repair slew on the nets that every mode holds constant
+# Case analysis fixes test_mode and scan_en in each mode, so the repairs skip their nets, while sign-off still
+# judges their slew. Run 9's test_mode net left its port buffer with 0.337 ns at SS, against 0.32. The repair
+# runs with both inputs free, and each mode's values are set again after it.
+set held {test_mode scan_en}
+foreach mode {func mbist shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $held]
+}
+set_mode func
+repair_design
+foreach mode {func mbist shift} {
+  set_mode $mode
+  foreach name $held {
+    set_case_analysis [mode_value $mode $name] [get_ports $name]
+  }
+}
+set_mode func
+
 # Put a delay buffer ahead of each endpoint within the ECO margin
 # Sign-off's extraction read the last input-port hold paths up to 4 ps worse at FF than the router's, and 1 ps
 # worse again at TT, which the flow does not load. The repair command took over 1,300 buffers for six such
 # endpoints, most of them on scan paths that met the margin, so each endpoint gets its own buffer instead.
-remove_fillers
-global_route -start_incremental
 set margin $::env(ECO_HOLD_MARGIN)
 for {set round 1} {$round <= 3} {incr round} {
   set endpoints [hold_endpoints $margin]
