@@ -17,16 +17,21 @@ Run   Stage reached       WNS          TNS        Hold       Overflow  DRC      
 5     trial route         +25.6 ps     0          -13.2 ps   0         0          n/a     n/a
 5     detailed route      +24.6 ps     0          +2.3 ps    0         0          150,674 59,661
 6     whole sign-off      +19.5 ps     0          +1.6 ps    0         0          150,674 59,661
+7     make signoff        +23.9 ps     0          -1.2 ps    0         0          147,749 59,550
+8     hold ECO            +23.9 ps     0          +3.3 ps    0         0          147,755 59,550
+9     wider M6, M7 mesh   +16.1 ps     0          +8.0 ps    0         0          148,952 59,624
 ===== =================== ============ ========== ========== ========= ========== ======= ==========
 
 Areas include the 19,663 um2 of macros. DRC counts the router's own violations
-until the sign-off deck has run. Run 5's timing figures are sign-off's slack
-check, worst over the three modes, and run 6's are the flow's own final report.
+until the sign-off deck has run; run 7's layout also passed the deck. Run 5's,
+7's and 8's timing figures are sign-off's slack check, worst over the three
+modes and the corners, and run 6's and 9's are the flow's own final report.
 
 The records are, in order: first synthesis and the lane count, first
 placement and the threshold mix, RTL path fixes at placement, and timing
 repair at placement with flat synthesis, the clock trees, routing and first
-sign-off timing, and the first whole sign-off.
+sign-off timing, the first whole sign-off, the first ``make signoff`` from a
+clean checkout, the hold ECO, and the supply mesh that followed it.
 
 RTL freeze
 ----------
@@ -36,3 +41,9 @@ solver-update, coefficient and ready paths``), on which runs 4 to 6 were made.
 The final outline is a die of 339.984 x 213.840 um (72,702 um2) around a core
 of 335.664 x 209.520 um (70,328 um2). From here on, an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
+
+One change has been made since, in commit 981bf20 (``Keep the reset
+synchronizers' test bypass in a gate of its own``), for run 6's crossings
+report. The outline did not change: from run 7 on, the floorplan takes it as
+fixed (``DIE_AREA`` and ``CORE_AREA``) instead of sizing it from the
+utilization.
