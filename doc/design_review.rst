@@ -3,7 +3,7 @@ Azurite-AME design review
 
 The plan was reviewed against the statement of work before design work began,
 and the specification was then read again for faults of its own. Each row gives
-a failing case that the reviewer worked through, its severity, the fix that is
+a failing case, worked through to its effect, its severity, the fix that is
 now in the specification or the design, and the test or run that covers it.
 R1 to R11 are the findings on the plan. C1 to C4 are the cases of a second
 reading of the plan. S1 to S4 are faults found in the first draft of the
