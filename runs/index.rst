@@ -20,18 +20,20 @@ Run   Stage reached       WNS          TNS        Hold       Overflow  DRC      
 7     make signoff        +23.9 ps     0          -1.2 ps    0         0          147,749 59,550
 8     hold ECO            +23.9 ps     0          +3.3 ps    0         0          147,755 59,550
 9     wider M6, M7 mesh   +16.1 ps     0          +8.0 ps    0         0          148,952 59,624
+10    make signoff, cut   +16.1 ps     0          +8.0 ps    0         0          148,953 59,624
 ===== =================== ============ ========== ========== ========= ========== ======= ==========
 
 Areas include the 19,663 um2 of macros. DRC counts the router's own violations
 until the sign-off deck has run; run 7's layout also passed the deck. Run 5's,
 7's and 8's timing figures are sign-off's slack check, worst over the three
-modes and the corners, and run 6's and 9's are the flow's own final report.
+modes and the corners, and run 6's, 9's and 10's are the flow's own final report.
 
 The records are, in order: first synthesis and the lane count, first
 placement and the threshold mix, RTL path fixes at placement, and timing
 repair at placement with flat synthesis, the clock trees, routing and first
 sign-off timing, the first whole sign-off, the first ``make signoff`` from a
-clean checkout, the hold ECO, and the supply mesh that followed it.
+clean checkout, the hold ECO, the supply mesh that followed it, and the slew
+repair, judged in a ``make signoff`` that was cut off.
 
 RTL freeze
 ----------
