@@ -66,7 +66,7 @@
       "+test=mbist +fakeram_fault_writes=20 +fakeram_fault_from_ns=100",
       "+test=sizes",
       "+test=edges",
-      "+test=cases +cases=degenerate,zero_first",
+      "+test=cases +cases=degenerate,zero_first,saturation",
       "+test=sequence",
       "+test=backpressure +seed=1",
       "+test=reset",

@@ -2,6 +2,7 @@
 # Azurite-AME test case generator
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -36,11 +37,44 @@ class Blend:
         return self.stripes.value(x, y) + self.weight * (self.faint.value(x, y) - self.faint.mean)
 
 
+class Staircase:
+    """A ramp of half a level a column across, and a step every two rows down.
+
+    Each horizontal gradient is then exactly 8 and each vertical one exactly 8 times its step. The steps differ
+    only by the listed changes, so the vertical gradient is nearly a fixed multiple of the horizontal one, which
+    is the near dependence that drives the solver to its limits.
+    """
+
+    def __init__(self, step, changes, base):
+        self.step = step
+        self.changes = changes
+        self.base = base
+
+    def value(self, x, y):
+        level = 0
+        for row in range(1, int(math.floor(max(y, 0))) + 1, 2):
+            level += self.step + self.changes[(row // 2) % len(self.changes)]
+        return self.base + 0.5 * x + level
+
+
+class RowSigns:
+    """Full scale or zero by the sign of each row pair's change, mid-grey where it is zero."""
+
+    def __init__(self, changes, sign):
+        self.changes = changes
+        self.sign = sign
+
+    def value(self, x, y):
+        change = self.sign * self.changes[(int(math.floor(max(y, 0))) // 2) % len(self.changes)]
+        return 1023 if change > 0 else 0 if change < 0 else 512
+
+
 class Cu:
     """One CU of a case: its descriptor, its content and the motion of its original."""
 
     def __init__(self, width, height, six, initial, true=None, picture=None, position=(160, 96),
-                 noise=0.5, seed=1, original=None, width_code=None, expect=None, brightness=0):
+                 noise=0.5, seed=1, original=None, width_code=None, expect=None, brightness=0,
+                 original_picture=None):
         code = SIZE_CODES[width] if width_code is None else width_code
         if not six:
             initial = list(initial[:4]) + list(initial[4:] or [0, 0])
@@ -55,11 +89,14 @@ class Cu:
         self.original = original
         self.expect = expect or {}
         self.brightness = brightness
+        self.original_picture = original_picture
 
     def build(self):
         window = make_window(self.desc, self.picture, self.position, self.noise, 1000 + self.seed)
         if self.original == "prediction":
             original = original_from_prediction(self.desc, window)
+        elif self.original_picture is not None:
+            original = make_original(self.desc, self.original_picture, self.position, [0] * 6, 0.0)
         else:
             original = make_original(self.desc, self.picture, self.position, self.true,
                                      self.noise, 2000 + self.seed)
@@ -243,6 +280,36 @@ def rounding():
     return cus
 
 
+def staircase_cu(width, height, step, changes, sign, expect):
+    """A CU at zero motion on a staircase, whose original pushes the solver into saturation."""
+    top = 0.5 * (width - 1) + sum(step + changes[(row // 2) % len(changes)] for row in range(1, height, 2))
+    picture = Staircase(step, changes, int((1023 - top) // 2))
+    return Cu(width, height, True, [0] * 6, picture=picture, position=(0, 0), noise=0.0,
+              original_picture=RowSigns(changes, sign), expect={"saturation": expect})
+
+
+def saturation():
+    return [
+        staircase_cu(16, 16, 74, [1, 0, 1, 0, -1, -1, 0, 1], -1, 1),
+        staircase_cu(16, 16, 88, [1, -1, 1, -1, 1, 0, -1, 0], 1, -1),
+        staircase_cu(64, 16, 86, [0, 1, -1, -1, 0, 1, -1, 0], -1, 1),
+        staircase_cu(64, 16, 86, [0, 0, 1, 0, -1, 1, -1, 0], 1, -1),
+        staircase_cu(32, 16, 73, [0, 0, 1, -1, -1, -1, 1, 1], -1, 1),
+        staircase_cu(32, 16, 59, [1, 1, 0, 0, -1, 0, -1, 0], 1, -1),
+    ]
+
+
+def saturated_signs(result):
+    """Signs of the entries that the solver left at a limit of sat32, over every solve of the CU."""
+    signs = set()
+    for record in result.trace["passes"]:
+        for step in record.get("solver", {}).get("steps", []):
+            for row in step.get("matrix", []):
+                signs.update(1 if value == (1 << 31) - 1 else -1 for value in row
+                             if value in ((1 << 31) - 1, -(1 << 31)))
+    return signs
+
+
 CASES = {
     "smoke": smoke,
     "sizes": sizes,
@@ -252,6 +319,7 @@ CASES = {
     "degenerate": degenerate,
     "zero_first": zero_first,
     "rounding": rounding,
+    "saturation": saturation,
 }
 
 
@@ -271,7 +339,7 @@ def write_case(name, cus, directory):
     print("case %s" % name)
     for index, cu in enumerate(cus):
         window, original = cu.build()
-        result = run_cu(cu.desc, window, original)
+        result = run_cu(cu.desc, window, original, keep_trace="saturation" in cu.expect)
         descriptors.append(cu.desc.word())
         references.extend(reference_beats(cu.desc, window))
         originals.extend(original_beats(cu.desc, original))
@@ -299,6 +367,11 @@ def write_case(name, cus, directory):
         if "edge" in cu.expect and edge_distance(result) > cu.expect["edge"]:
             problems.append("CU %d passes %d from a rounding boundary, expected %d at most" % (
                 index, edge_distance(result), cu.expect["edge"]))
+        if "saturation" in cu.expect:
+            signs = saturated_signs(result)
+            print("        saturated solver entries of sign %s" % sorted(signs))
+            if cu.expect["saturation"] not in signs:
+                problems.append("CU %d reaches no saturation of sign %d" % (index, cu.expect["saturation"]))
         if "nonzero" in cu.expect and nonzero < cu.expect["nonzero"]:
             problems.append("CU %d has %d non-zero updates, expected %d" % (index, nonzero, cu.expect["nonzero"]))
 

@@ -341,6 +341,18 @@
     reg_expect(ADDRESS_CU_COUNT, 32'd3, 32'hffff_ffff, "CU count");
   endtask
 
+  // Check that no prediction beat is offered after a core reset until the first CU after it has started
+  task automatic expect_no_prediction_before_start();
+    while (rst_n !== 1'b1 || ref_pos < 1 || orig_pos < 1) begin
+      @(negedge clk);
+      if (rst_history[2] === 1'b1 && rst_history[3] === 1'b1 && pred_valid !== 1'b0) begin
+        fail($sformatf("stale prediction beat %h offered after the core reset, before the next CU started",
+                       pred_data));
+        return;
+      end
+    end
+  endtask
+
   // Core and ring resets alone, in mid-traffic
   task automatic test_reset();
     logic [31:0] value;
@@ -479,6 +491,44 @@
       end
     end
     pred_hold = 1'b0;
+    check_bounds = 1'b1;
+    wait_stream(stream_budget());
+    check_bounds = 1'b0;
+
+    // Reset with only a drain stalled by pred_ready, released in the first cycle after the reset
+    $display("core reset with a stalled drain and the engine idle");
+    pred_hold = 1'b1;
+    stream_clear();
+    stream_add(0);
+    while (result_pos < 1 || pred_valid !== 1'b1) @(negedge clk);
+    wait_cycles(300);
+    if (pred_pos != 0 || pred_valid !== 1'b1) fail("the drain did not stall with pred_ready low");
+    core_reset_begin(0.25 * clk_period_ns);
+    stream_clear();
+    stream_add(1);
+    west_present();
+    core_reset_end(20.0);
+    pred_hold = 1'b0;
+    expect_no_prediction_before_start();
+    check_bounds = 1'b1;
+    wait_stream(stream_budget());
+    check_bounds = 1'b0;
+
+    // Reset after the first pass has issued all its subblocks, so that the vector stage idles behind its gate
+    $display("core reset with the vector stage idle between passes");
+    stream_clear();
+    stream_add(1);
+    stream_add(0);
+    while (ref_pos < 1 || orig_pos < 1) @(negedge clk);
+    wait_cycles(cu_width[order[0]] * cu_height[order[0]] / 2 + 60);
+    if (result_pos != 0) fail("the first pass ended before the reset between passes");
+    core_reset_begin(0.7 * clk_period_ns);
+    stream_clear();
+    stream_add(0);
+    stream_add(1);
+    west_present();
+    core_reset_end(20.0);
+    expect_no_prediction_before_start();
     check_bounds = 1'b1;
     wait_stream(stream_budget());
     check_bounds = 1'b0;
