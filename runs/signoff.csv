@@ -1,0 +1,16 @@
+name,figure,value
+azurite_ame,bench_cu64_cycles,9058
+azurite_ame,bench_mbist_cycles,10258
+azurite_ame,cell_area_um2,20032.5
+azurite_ame,core_area_um2,70328.3
+azurite_ame,die_area_um2,72702.2
+azurite_ame,excepted_endpoints,1662
+azurite_ame,exceptions,13
+azurite_ame,hold_slack_ns,0.007267
+azurite_ame,max_delays_ns,1
+azurite_ame,period_ns,1.0047
+azurite_ame,power_mw,228.068
+azurite_ame,setup_slack_ns,0.024461
+azurite_ame,synth_cells,119150
+azurite_ame,timed_endpoints,113492
+azurite_ame,wire_length_um,1.04761e+06
