@@ -49,25 +49,23 @@ The timing views leave out exceptions that end on a clock (the ring crossing
 bounds), since the model has no paths inside the block. Every arc of the views
 starts or ends at a port.
 
-Figures of the views from ``make views``, on the layout of ``make final``:
+Figures of the views that ``make views`` wrote from run 11's final layout
+(``runs/``), with the mean clock arrival at the registers from run 11's
+sign-off:
 
 =================================================== ============== ==============
 Figure                                              Slow (SS)      Fast (FF)
 =================================================== ============== ==============
-Worst setup slack in the view's session             19.5 ps        300.6 ps
-Worst hold slack in the view's session              -1.5 ps        3.9 ps
-Minimum period of ``clk``                           985.2 ps       585.5 ps
-Clock tree delay from ``clk`` (latest arc)          300 to 351 ps  185 to 224 ps
-``result_data`` clock-to-output, least slew, load   372 to 567 ps  219 to 323 ps
-``clk`` pin capacitance                             13.9 fF        14.4 fF
+Worst setup slack in the view's session             16.1 ps        295.4 ps
+Worst hold slack in the view's session              21.9 ps        8.0 ps
+Minimum period of ``clk``                           988.6 ps       585.9 ps
+Mean clock arrival at the registers from ``clk``    341 ps         213 ps
+``result_data`` clock-to-output, least slew, load   405 to 579 ps  246 to 335 ps
+``clk`` pin capacitance                             15.6 fF        16.1 fF
 =================================================== ============== ==============
 
-The hold miss at SS lies on ``scan_in[15]`` into a scan input, and appears only
-because the session gives the port no driver and so a zero slew. With the
-``BUFx4_ASAP7_75t_L`` driver of the constraints, ``make final`` reports a
-worst hold slack of 2.4 ps at SS. The scan inputs
-keep their arcs in the ``func`` views, because a hold check at a scan input is
-not removed by holding ``scan_en`` at 0.
+The scan inputs keep their arcs in the ``func`` views, because a hold check
+at a scan input is not removed by holding ``scan_en`` at 0.
 
 Outline and pins
 ----------------
@@ -165,17 +163,17 @@ and your grid must hold the rest.
 =========== ======== ========== ======== ===============================================
 Mode        Power    Drop VDD   Drop VSS Run
 =========== ======== ========== ======== ===============================================
-``func``    227.7 mW 1.62%      1.64%    sign-off power and IR, workload ``test=workload``
-``mbist``   208.0 mW 1.62%      1.64%    ``make signoff-mbist``, workload ``+test=mbist``
+``func``    228.1 mW 1.89%      1.85%    run 11, workload ``test=workload``
+``mbist``   208.1 mW 1.87%      1.85%    run 11's ``mbist`` part, workload ``+test=mbist``
 =========== ======== ========== ======== ===============================================
 
 Both runs are the sign-off command's power and IR checks, at the typical
-corner, on the layout of ``make final``, with the testbench run given as the
-workload simulated on the final netlist. The ``mbist`` figure is the average over
-its whole testbench run of 13.9 us, of which the test on all 20 macros takes
-10.3 us and one CU follows it. In both modes about 180 mW of the power
-is in the macros at their estimates, and the worst drop lies at a macro, so
-both figures are estimates and differ by less than 0.01%.
+corner, on the final layout, with the testbench run given as the workload
+simulated on the final netlist. The ``mbist`` figure is the average over its
+whole testbench run of 13.9 us, of which the test on all 20 macros takes
+10.3 us and one CU follows it. In both modes about 180 mW of the power is in
+the macros at their estimates, and the worst drop lies at a macro, so both
+figures are estimates.
 
 Modes
 -----
@@ -202,10 +200,10 @@ Scan
 The block has 16 scan chains, each from ``scan_in[i]`` on the west edge to
 ``scan_out[i]`` on the east edge, shifted with ``scan_en`` and ``test_mode``
 high at up to 100 MHz on both clocks with one waveform. The chains of the final
-layout hold 1,112 or 1,113 flip-flops each (17,803 in all, the chain check of
-``make checks`` on the layout of ``make final``). The ASAP7 scan flip-flop has only an inverted
-output, so each flip-flop inverts the data that it passes on, and a chain of
-odd length returns its input inverted. One lockup latch sits where a
+layout hold 1,112 or 1,113 flip-flops each (17,803 in all, from the chain
+check on run 11's final layout). The ASAP7 scan flip-flop has only an
+inverted output, so each flip-flop inverts the data that it passes on, and a
+chain returns its input inverted where it holds an odd number of inversions. One lockup latch sits where a
 chain passes from the ``ring_clk`` flip-flops to the ``clk`` flip-flops. The
 chain order is in the netlist.
 
@@ -220,9 +218,8 @@ fail bit a macro, and ``BIST_CYCLES`` the ``clk`` cycles that the test took.
 A request first closes ``desc_ready``, lets accepted CUs finish and drain, and
 only then runs the test, so you can request it at any time. The west ports
 were closed for 10,258 cycles in the testbench's MBIST run, against the
-specification's 12,000. That count came from the RTL in the sign-off bench
-check (``make signoff-function``) and again from the final netlist in the
-simulation of ``make signoff-mbist``.
+specification's 12,000. That count came from the RTL in run 11's bench check
+and again from the final netlist in the simulation of its ``mbist`` part.
 
 What is estimated
 -----------------
