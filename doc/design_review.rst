@@ -50,7 +50,7 @@ test plan (Top-level testbench).
      - Synchronous reset behind a closed clock gate. A drain stalled by ``pred_ready`` keeps its valid through a reset.
      - high
      - Every stage clock gate is forced open while its domain is in reset.
-     - ``test=reset``, with a core reset under east backpressure and one while the issue waits on undrained slots, and the four-state reset check (``make checks``).
+     - ``test=reset``, with a core reset under east backpressure, one while the issue waits on undrained slots, one with only a drain stalled by ``pred_ready`` and one with the vector stage idle between passes, and the four-state reset check (``make checks``).
    * - R7
      - A port takes a transfer at the edge where its logic enters reset.
      - medium
