@@ -62,7 +62,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +expect_cu64_cycles=9058",
       "+test=mbist +fakeram_fault_writes=20 +fakeram_fault_from_ns=100",
       "+test=sizes",
       "+test=edges",

@@ -150,6 +150,7 @@
   // Sustained 64x64 workload
   task automatic test_workload();
     int worst;
+    int expected;
     run_case();
     worst = -1;
     for (int pos = 0; pos < order_count; pos++) begin
@@ -158,6 +159,10 @@
       else if (latency[pos] > worst) worst = latency[pos];
     end
     if (worst >= 0) $display("FIGURE cu64_cycles %0d", worst);
+    // A recorded latency, where one is given, must be met to the cycle. It is a regression figure of the RTL,
+    // not a limit of the specification, which only bounds the latency.
+    if ($value$plusargs("expect_cu64_cycles=%d", expected) && worst != expected)
+      fail($sformatf("workload worst latency %0d cycles, recorded %0d", worst, expected));
   endtask
 
   // MBIST through the ring, with a faulty word in every macro when +fakeram_fault_writes is given
