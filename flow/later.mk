@@ -43,8 +43,11 @@ export FILL_CELLS = $(foreach vt,L SL R,$(foreach size,10 6 4 2 1,DECAPx$(size)_
 
 # ECO settings
 # The last hold endpoints get delay cells on the routed database, to a margin that covers the gap between the
-# router's extraction and sign-off's.
-export ECO_HOLD_MARGIN = 7
+# router's extraction and sign-off's (up to 3 ps at FF on the SRAM address pins) and leaves about 10 ps at FF for
+# the integrator's flat timing, which the sign-off command's closing notes find 4 to 6 ps worse on hold inside a
+# block than the block alone. At 7 ps, sign-off read 7.3 ps at FF; a trial at 15 ps read 11.8 ps, for 1,738 delay
+# cells, most of them on scan inputs.
+export ECO_HOLD_MARGIN = 15
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 
 # Final settings
