@@ -5,8 +5,9 @@ design = "design.json"
 patience = 3
 
 [vars]
+# The workload names the bench's workload run as the sign-off command names it, from its plusargs in design.json.
 power_mode = "func"
-power_workload = "test=workload"
+power_workload = "test=workload,expect_cu64_cycles=9058"
 
 [files]
 synth = "build/synth/azurite_ame.v"
