@@ -23,6 +23,7 @@ Run   Stage reached       WNS          TNS        Hold       Overflow  DRC      
 10    make signoff, cut   +16.1 ps     0          +8.0 ps    0         0          148,953 59,624
 11    make signoff, pass  +24.5 ps     0          +7.3 ps    0         0          148,953 59,624
 12    release sign-off    +24.5 ps     0          +7.3 ps    0         0          148,953 59,624
+13    15 ps hold margin   +24.5 ps     0          +11.8 ps   0         0          150,691 59,750
 ===== =================== ============ ========== ========== ========= ========== ======= ==========
 
 Areas include the 19,663 um2 of macros. DRC counts the router's own violations
