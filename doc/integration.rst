@@ -49,15 +49,15 @@ The timing views leave out exceptions that end on a clock (the ring crossing
 bounds), since the model has no paths inside the block. Every arc of the views
 starts or ends at a port.
 
-Figures of the views that ``make views`` wrote from run 11's final layout
-(``runs/``), with the mean clock arrival at the registers from run 11's
-sign-off:
+Figures of the views that ``make views`` wrote from the final layout of runs
+13 and 14 (``runs/``; run 14 signed off the same build), with the mean clock
+arrival at the registers from run 13's sign-off:
 
 =================================================== ============== ==============
 Figure                                              Slow (SS)      Fast (FF)
 =================================================== ============== ==============
-Worst setup slack in the view's session             16.1 ps        295.4 ps
-Worst hold slack in the view's session              21.9 ps        8.0 ps
+Worst setup slack in the view's session             16.1 ps        295.3 ps
+Worst hold slack in the view's session              24.1 ps        14.4 ps
 Minimum period of ``clk``                           988.6 ps       585.9 ps
 Mean clock arrival at the registers from ``clk``    341 ps         213 ps
 ``result_data`` clock-to-output, least slew, load   405 to 579 ps  246 to 335 ps
@@ -163,8 +163,8 @@ and your grid must hold the rest.
 =========== ======== ========== ======== ===============================================
 Mode        Power    Drop VDD   Drop VSS Run
 =========== ======== ========== ======== ===============================================
-``func``    228.1 mW 1.89%      1.85%    run 11, workload ``test=workload``
-``mbist``   208.1 mW 1.87%      1.85%    run 11's ``mbist`` part, workload ``+test=mbist``
+``func``    228.2 mW 1.89%      1.85%    run 14, workload ``test=workload``
+``mbist``   208.3 mW 1.87%      1.85%    run 13's ``mbist`` part, workload ``+test=mbist``
 =========== ======== ========== ======== ===============================================
 
 Both runs are the sign-off command's power and IR checks, at the typical
@@ -201,7 +201,7 @@ The block has 16 scan chains, each from ``scan_in[i]`` on the west edge to
 ``scan_out[i]`` on the east edge, shifted with ``scan_en`` and ``test_mode``
 high at up to 100 MHz on both clocks with one waveform. The chains of the final
 layout hold 1,112 or 1,113 flip-flops each (17,803 in all, from the chain
-check on run 11's final layout). The ASAP7 scan flip-flop has only an
+check on run 14's final layout). The ASAP7 scan flip-flop has only an
 inverted output, so each flip-flop inverts the data that it passes on, and a
 chain returns its input inverted where it holds an odd number of inversions. One lockup latch sits where a
 chain passes from the ``ring_clk`` flip-flops to the ``clk`` flip-flops. The
@@ -218,7 +218,7 @@ fail bit a macro, and ``BIST_CYCLES`` the ``clk`` cycles that the test took.
 A request first closes ``desc_ready``, lets accepted CUs finish and drain, and
 only then runs the test, so you can request it at any time. The west ports
 were closed for 10,258 cycles in the testbench's MBIST run, against the
-specification's 12,000. That count came from the RTL in run 11's bench check
+specification's 12,000. That count came from the RTL in run 14's bench check
 and again from the final netlist in the simulation of its ``mbist`` part.
 
 What is estimated
