@@ -164,7 +164,7 @@ and your grid must hold the rest.
 Mode        Power    Drop VDD   Drop VSS Run
 =========== ======== ========== ======== ===============================================
 ``func``    228.2 mW 1.89%      1.85%    run 14, workload ``test=workload``
-``mbist``   208.3 mW 1.87%      1.85%    run 13's ``mbist`` part, workload ``+test=mbist``
+``mbist``   208.3 mW 1.87%      1.85%    run 14's ``mbist`` part, workload ``+test=mbist``
 =========== ======== ========== ======== ===============================================
 
 Both runs are the sign-off command's power and IR checks, at the typical

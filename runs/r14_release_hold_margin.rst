@@ -56,6 +56,30 @@ The sign-off
     figures: bench_cu64_cycles=9058 bench_mbist_cycles=10258 synth_cells=1.1915e+05 die_area_um2=72702 core_area_um2=70328 cell_area_um2=20159 wire_length_um=1.0489e+06 power_mw=228.2 period_ns=1.0047 setup_slack_ns=0.024455 hold_slack_ns=0.011826 timed_endpoints=1.1349e+05 exceptions=13 excepted_endpoints=1662 max_delays_ns=1
     SIGNOFF PASS azurite_ame: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The ``mbist`` variant (``--only power,ir``, the MBIST bench run as workload):
+
+::
+
+    PASS  power        4 of 4 items passed, 724 s
+    PASS  ir           2 of 2 items passed, 1047 s
+    drop/VDD 1.8693 % (at most 3), 13.1 mV at u_original_store.g_bank[0].g_macro[0].u_macro.g_narrow.u_macro (96.984, 23.328)
+    drop/VSS 1.8547 % (at most 3), 13 mV at u_prediction_store.g_macro[2].u_macro.g_narrow.u_macro (329.464, 190.464)
+    power_mw 208.3
+
+The project's checks on the final layout (``make checks-final``) all passed:
+
+::
+
+    reset_x: PASS, 6 control outputs known for 400 core cycles after release   (RTL, synthesized and final netlists)
+    scan chains: lengths 1112 to 1113, spread 0.09% (limit 5.0%)
+    scan chains: PASS, 16 chains, 17803 flops
+    scan_shift: PASS, 16 chains shifted
+    slvt: PASS, SLVT share 19.32% within the limit of 28%
+    sram_port_slack: worst 567.5 ps (into the macros 567.5 ps, out of them 660.0 ps), limit 50 ps, estimate
+    signoff: every part passed
+
+CI on commit 5450637, which records this run, passed all 11 of its checks.
+
 Figures
 -------
 
