@@ -27,7 +27,7 @@ endef
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
 EQCHECK_LIBS = $(foreach lib,$(LIB_FILES),"$(lib)",)
 remove_scan_out = perl -0pe 's/\bscan_out\s*,\s*//; s/,\s*scan_out\s*\)/)/; s/output\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/'
-define run_eqcheck
+define run_equivalence
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	$(SYNTHESIZE) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
 	  --remove-port scan_out -o $(EQUIVALENCE_DIR)/in/reference.v $(DESIGN_FILES) > $(EQUIVALENCE_DIR)/reference.log 2>&1
@@ -42,3 +42,4 @@ define run_eqcheck
 	cd $(EQUIVALENCE_DIR) && $(PROVE) --config synthesis.yaml > synthesis.log 2>&1; status=$$?; \
 	  echo "equivalence of the RTL and the synthesized netlist: exit $$status"; grep "Verdict" synthesis.log; exit $$status
 endef
+run_eqcheck = $(run_equivalence)
