@@ -82,7 +82,7 @@ test-floorplan-check: $(PLACE_DB)
 
 # Prove the placed netlist against the RTL
 equivalence: $(PLACE_DB)
-	$(call run_eqcheck,$(PLACE_DIR)/$(DESIGN_NAME).v)
+	$(call run_equivalence,$(PLACE_DIR)/$(DESIGN_NAME).v)
 
 # Run the flow through placement as CI does
 ci-flow: synth floorplan place check-floorplan test-floorplan-check early equivalence
