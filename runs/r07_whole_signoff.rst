@@ -67,13 +67,13 @@ Flow's setup, hold              +15.0 ps (SS), +2.6 ps (FF)
 The sign-off
 ------------
 
-The verdict lines of the whole run, in the order they came:
+The verdict lines of the whole run, in the order they came, but for the
+``lock`` line, which was N/A because no locked limits stood beside the clone:
 
 ::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 94 s
     PASS  structure    7 of 7 items passed, 147 s
