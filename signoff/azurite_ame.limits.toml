@@ -67,3 +67,8 @@ max = 9222
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 12000
+
+# Outline frozen with the RTL: die 339.984 x 213.840 um (core 335.664 x 209.520 um), sized at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 72703
