@@ -64,7 +64,16 @@ set_output_delay {*}$ring_clock -max $ring_budget $ring_outputs
 
 # Bound the reset inputs
 # Each reset pin feeds synchronizers in both clock domains, so it is an asynchronous input, bounded to 1 ns and given no hold check.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# In scan capture the tester drives the reset pins like any other input, and the bypass gates take them straight to
+# the logic, so they are timed there as data, with setup and hold.
+if {$test_mode_value == 1 && $scan_en_value == 0} {
+  set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+  set_input_delay {*}$core_clock -max $scan_budget [get_ports rst_n]
+  set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
+  set_input_delay {*}$ring_clock -max $scan_budget [get_ports ring_rst_n]
+} else {
+  set_input_delay {*}$core_clock 0 [get_ports rst_n]
+  set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}

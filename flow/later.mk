@@ -104,3 +104,13 @@ $(call stage_stamp,picture,final,$(FINAL_GDS) flow/picture.py)
 $(FINAL_PICTURE): $(call stamp,picture)
 	python3 flow/picture.py $(FINAL_GDS) $@ > $(FINAL_DIR)/picture.log 2>&1 || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
 	@grep -h "^picture" $(FINAL_DIR)/picture.log
+
+# Time scan capture on the final database
+# Capture is not a sign-off mode. Its constraints time the ring crossing as synchronous and the reset pins as data.
+CAPTURE_DIR = $(BUILD)/capture
+.PHONY: capture-timing
+capture-timing: $(FINAL_GDS)
+	@mkdir -p $(CAPTURE_DIR)
+	@echo "capture: $(FINAL_DB)"
+	$(call run_layout,$(CAPTURE_DIR)/capture.log,flow/capture_timing.tcl,CAPTURE_DIR=$(CAPTURE_DIR) CAPTURE_DB=$(FINAL_DB) CAPTURE_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef)
+	@grep -h "^capture" $(CAPTURE_DIR)/capture.log
