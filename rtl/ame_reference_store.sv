@@ -89,10 +89,26 @@ module ame_reference_store (
     end
 
     // Check that a fill never meets a read on one macro
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
+    // The check waits for the first reset to reach the store, because a simulation may start in any state and the
+    // synchronized reset takes three cycles to arrive.
+`ifndef SYNTHESIS
+    logic reset_seen;
+
+    initial begin
+        reset_seen = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && reset_seen) begin
             assert (!(write_valid && ref_read_valid && (write_bank == read_bank)));
         end
     end
+`endif
 
 endmodule
