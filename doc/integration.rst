@@ -207,6 +207,28 @@ chain returns its input inverted where it holds an odd number of inversions. One
 chain passes from the ``ring_clk`` flip-flops to the ``clk`` flip-flops. The
 chain order is in the netlist.
 
+Scan capture is timed by the flow and not by sign-off, so it is not one of
+the signed-off modes in the table above. ``constraints/capture.sdc`` sets
+``test_mode`` 1, ``scan_en`` 0 and both clocks on one 10 ns waveform, times
+the ring crossing as synchronous and the reset pins as data, with setup and
+hold. ``make capture-timing`` times it on the final database at SS for setup
+and FF for hold. On the final layout of run 15 (the layout of runs 13 and 14)
+no path fails, so no flop needs masking:
+
+=============================== ================ ===============
+Paths                           Setup at SS      Hold at FF
+=============================== ================ ===============
+All                             +4,708.7 ps      +14.4 ps
+``clk`` to ``ring_clk``         +6,644.4 ps      +27.0 ps
+``ring_clk`` to ``clk``         +4,820.7 ps      +26.6 ps
+From ``rst_n``                  +6,344.3 ps      +26.2 ps
+From ``ring_rst_n``             +6,663.5 ps      +94.3 ps
+=============================== ================ ===============
+
+The worst hold path runs between two data flops of one reference store
+macro's wrapper (``u_reference_store.g_bank[0].g_macro[3].u_macro``), the
+same path as in the functional mode. The hold figure at SS is +19.1 ps.
+
 MBIST
 -----
 
