@@ -81,8 +81,27 @@ benches should catch (the sequencer's CU start, the MBIST command and cycle
 counter, the ring node's response event). Each is an open finding, listed in
 the README's weaknesses.
 
+Outline goal and function checks
+--------------------------------
+
+On the same layout and commit 8b39122 (the store assertions guarded by the
+reset)::
+
+    signoff run signoff/azurite_ame.toml --only size,placement,bench,goals --out build/so_goals -j 4
+    signoff run signoff/azurite_ame.toml --only lock,design,bench,coverage,mutants --out build/so_function -j 4
+
+::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: bench_cu64_cycles=9058 bench_mbist_cycles=10258 synth_cells=1.1915e+05 die_area_um2=72702 core_area_um2=70328 cell_area_um2=20159
+
+The goals check passes with the outline goal (72,702 of at most 72,703
+um2). The function checks (lock, design, bench, coverage and the default
+mutant draw) pass with the guarded assertions, with the default draw's
+survivors unchanged (8, 20, 28 and 102).
+
 What was not run
 ----------------
 
-No whole sign-off was run on this machine in this run, so the goals check
-with the outline goal, the release run and the views were not run here.
+No whole sign-off was run on this machine in this run, so the release run
+and the views were not run here.
