@@ -7,11 +7,10 @@ BUILD_DIR := $(ROOT)/build/back
 RTL := $(ROOT)/rtl
 SEED ?= 1
 
-SOLVER_FILES := $(RTL)/ame_reciprocal.sv $(RTL)/ame_solver.sv solver_tb.sv
 RECIPROCAL_FILES := $(RTL)/ame_reciprocal.sv reciprocal_tb.sv
 BACK_FILES := $(RTL)/ame_reciprocal.sv $(RTL)/ame_solver.sv $(RTL)/ame_accumulator.sv $(RTL)/ame_gradient.sv back_tb.sv
 
-.PHONY: all reciprocal solver back lint verilator
+.PHONY: all reciprocal solver solver-bad solver-mutant-row4 back lint verilator
 
 all: lint reciprocal solver back verilator
 
@@ -25,10 +24,40 @@ endef
 reciprocal:
 	$(call run_bench,reciprocal,$(RECIPROCAL_FILES))
 
+# Write the solver cases into a folder and run its bench on a solver file
+# The simulation's exit status is kept in solver.status, for the recipe to judge.
+define run_solver
+	@mkdir -p $(1)
+	python3 solver_cases.py $(1) 500 $(SEED) $(3)
+	@printf '%s\n' $(RTL)/ame_reciprocal.sv $(2) $(abspath solver_tb.sv) > $(1)/solver.f
+	@echo "solver: simulating $(2) in $(1)"
+	@cd $(1) && $(SIMULATE) -f solver.f --top solver_tb --seed $(SEED) > solver.log 2>&1; echo $$? > solver.status; \
+	  grep -E "^solver:|PASS|FAIL" solver.log | head -40; echo "solver: simulation exit $$(cat solver.status)"
+endef
+
 solver:
-	@mkdir -p $(BUILD_DIR)
-	python3 solver_cases.py $(BUILD_DIR) 500 $(SEED)
-	$(call run_bench,solver,$(SOLVER_FILES))
+	$(call run_solver,$(BUILD_DIR),$(RTL)/ame_solver.sv)
+	@exit $$(cat $(BUILD_DIR)/solver.status)
+
+# Show the count check failing without the constructed cases
+# Random systems alone leave row 0's elimination and every pivot row's scaling without a saturated case.
+solver-bad:
+	$(call run_solver,$(BUILD_DIR)/solver_bad,$(RTL)/ame_solver.sv,--without-constructed)
+	@cd $(BUILD_DIR)/solver_bad && \
+	  if [ "$$(cat solver.status)" -ne 0 ] && grep -q "counts are zero" solver.log && ! grep -q "FAIL case" solver.log; then \
+	    echo "solver-bad: the bench fails on the zero counts, as it must"; \
+	  else echo "solver-bad: FAIL, the bench did not fail on the zero counts alone"; exit 1; fi
+
+# Show the bench catching a solver without row 4's saturation
+solver-mutant-row4:
+	@rm -rf $(BUILD_DIR)/solver_mutant_row4 && mkdir -p $(BUILD_DIR)/solver_mutant_row4/rtl
+	cp $(RTL)/ame_solver.sv $(BUILD_DIR)/solver_mutant_row4/rtl/
+	patch -s -p1 -d $(BUILD_DIR)/solver_mutant_row4 < solver_row4_mutant.patch
+	$(call run_solver,$(BUILD_DIR)/solver_mutant_row4,$(BUILD_DIR)/solver_mutant_row4/rtl/ame_solver.sv)
+	@cd $(BUILD_DIR)/solver_mutant_row4 && \
+	  if [ "$$(cat solver.status)" -ne 0 ] && grep -q "FAIL case [0-9]* theta4" solver.log; then \
+	    echo "solver-mutant-row4: the bench fails on row 4 without saturation, as it must"; \
+	  else echo "solver-mutant-row4: FAIL, the bench passed the solver without row 4's saturation"; exit 1; fi
 
 back:
 	@mkdir -p $(BUILD_DIR)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Solver test vectors
 
+import argparse
 import os
 import random
 import sys
@@ -87,7 +88,7 @@ def make_system(kind, n, generator):
         vector[k] = generator.choice([-1, 1]) * generator.randint(1 << 20, 1 << 24)
         return matrix, vector
     if kind == "saturate":
-        # A tiny pivot with a large right-hand side drives q and the eliminated entries into saturation.
+        # A tiny pivot with a large right-hand side drives q and the eliminated entries towards the limits.
         matrix, vector = gram(30, n, generator, 2000, 10)
         k = generator.randrange(n - 1)
         matrix[k][k] = 1024 + generator.randint(0, 40)
@@ -121,15 +122,128 @@ def make_system(kind, n, generator):
     raise ValueError(kind)
 
 
+LOW = -(1 << 31)
+HIGH = (1 << 31) - 1
+TOP = (1 << 24) - 1
+BASE = 1 << 20
+
+
+# Recompute the raw scaled and eliminated values from the model's trace
+def coverage(matrix, vector):
+    trace = {}
+    model.solve([row[:] for row in matrix], list(vector), trace)
+    n = len(vector)
+    augmented = [row[:] for row in trace["normalized"]]
+    eliminate_positive, eliminate_negative, scale_positive, scale_negative, skip = 0, 0, 0, 0, 0
+    for k, step in enumerate(trace["steps"]):
+        if step["skipped"]:
+            skip |= 1 << k
+            continue
+        length = step["length"]
+        for j in range(k + 1, n + 1):
+            raw = (augmented[k][j] * step["reciprocal"] + (1 << (length - 2))) >> (length - 1)
+            scale_positive |= (raw > HIGH) << k
+            scale_negative |= (raw < LOW) << k
+        for i in range(n):
+            if i == k:
+                continue
+            for j in range(k + 1, n + 1):
+                raw = augmented[i][j] - ((augmented[i][k] * step["q"][j - k - 1] + (1 << 15)) >> 16)
+                eliminate_positive |= (raw > HIGH) << i
+                eliminate_negative |= (raw < LOW) << i
+        augmented = [row[:] for row in step["matrix"]]
+    return eliminate_positive | (eliminate_negative << 6) | (scale_positive << 12) | (scale_negative << 18) | (skip << 24)
+
+
+def diagonal_system(value=BASE):
+    matrix = [[0] * 6 for _ in range(6)]
+    for i in range(6):
+        matrix[i][i] = value
+    return matrix, [0] * 6
+
+
+# Saturate row t positively or negatively while pivot k eliminates it
+def eliminate_case(t, k, sign):
+    matrix, vector = diagonal_system()
+    coupling = -sign
+    if t > k:
+        # Pivot k is the threshold, so q is near 2^30 and a coupling of 2^18 takes row t past 2^31.
+        matrix[k][k] = 1024
+        matrix[t][k] = matrix[k][t] = coupling << 18
+    else:
+        # Row t is scaled first; pivot k is raised by what step t takes off, so it reaches step k at the threshold.
+        matrix[t][t] = 1 << 18
+        matrix[t][k] = matrix[k][t] = coupling << 20
+        matrix[k][k] = 1024 + (1 << 22)
+    vector[k] = TOP
+    return matrix, vector, 1 << (t if sign > 0 else t + 6)
+
+
+# Saturate the scaling of pivot row k
+def scale_case(k, sign):
+    matrix, vector = diagonal_system()
+    matrix[k][k] = 1024
+    if k < 5:
+        matrix[k][k + 1] = matrix[k + 1][k] = sign << 30
+    else:
+        # Row 5 holds only the right-hand side, which normalization keeps within 24 bits, so step 4 grows it to 2^27.
+        matrix[4][4] = 1024
+        matrix[4][5] = matrix[5][4] = -sign << 13
+        matrix[5][5] = 1024 + (1 << 16)
+        vector[4] = TOP
+    return matrix, vector, 1 << (k + 12 if sign > 0 else k + 18)
+
+
+# Put pivot k one below the threshold
+def skip_case(k):
+    matrix, vector = diagonal_system()
+    matrix[k][k] = model.PIVOT_THRESHOLD - 1
+    vector = [(1 << 20) * (i + 1) for i in range(6)]
+    return matrix, vector, 1 << (k + 24)
+
+
+# Row 4 at pivot 5 is the last step's elimination, which no top-level case has taken out of range.
+def constructed_cases():
+    cases = []
+    for t in range(6):
+        for sign in (1, -1):
+            for k in (t - 1, t + 1):
+                if 0 <= k < 6:
+                    cases.append(eliminate_case(t, k, sign))
+            cases.append(scale_case(t, sign))
+        cases.append(skip_case(t))
+    return cases
+
+
+ROW_COUNTS = ["eliminate +", "eliminate -", "scale +", "scale -", "skipped"]
+
+
 def main():
-    out = sys.argv[1]
-    count = int(sys.argv[2]) if len(sys.argv) > 2 else 400
-    seed = int(sys.argv[3]) if len(sys.argv) > 3 else 1
-    generator = random.Random(seed)
+    parser = argparse.ArgumentParser(description="Write the solver unit bench cases")
+    parser.add_argument("out")
+    parser.add_argument("count", type=int, nargs="?", default=400)
+    parser.add_argument("seed", type=int, nargs="?", default=1)
+    parser.add_argument("--without-constructed", action="store_true",
+                        help="random systems only, which must leave some counts at zero")
+    arguments = parser.parse_args()
+    generator = random.Random(arguments.seed)
     kinds = ["random", "large", "zero", "singular", "dependent", "small_pivot", "saturate", "diagonal", "extreme", "wild"]
-    sums, controls, expected = [], [], []
-    saturations = 0
-    for index in range(count):
+    sums, controls, expected, flags = [], [], [], []
+
+    # Constructed systems first, each checked for the count that it is built for
+    if not arguments.without_constructed:
+        for matrix, vector, target in constructed_cases():
+            word = coverage(matrix, vector)
+            if not word & target:
+                sys.exit("solver cases: a constructed system misses its target %07x" % target)
+            desc = model.Descriptor(2, 2, True, [0] * 6)
+            sums.append(pack_sums(matrix, vector))
+            controls.append(2 | (2 << 2) | (1 << 4) | (1 << 5))
+            expected.append(expected_word(desc, matrix, vector, 1))
+            flags.append(word)
+        print("solver cases: %d constructed" % len(sums))
+
+    for index in range(arguments.count - len(sums)):
         kind = kinds[index % len(kinds)] if index < 4 * len(kinds) else generator.choice(kinds + ["random"] * 4)
         six = generator.random() < 0.6
         n = 6 if six else 4
@@ -137,20 +251,28 @@ def main():
         solve = 0 if generator.random() < 0.05 else 1
         matrix, vector = make_system(kind, n, generator)
         desc = model.Descriptor(width_code, height_code, six, [0] * 6)
-        trace = {}
-        if solve:
-            model.solve([row[:] for row in matrix], list(vector), trace)
-            saturations += trace.get("saturations", 0) > 0
         sums.append(pack_sums(matrix, vector))
         controls.append(width_code | (height_code << 2) | (int(six) << 4) | (solve << 5))
         expected.append(expected_word(desc, matrix, vector, solve))
-    with open(os.path.join(out, "solver_sums.hex"), "w") as handle:
+        flags.append(coverage(matrix, vector) if solve else 0)
+
+    with open(os.path.join(arguments.out, "solver_sums.hex"), "w") as handle:
         handle.writelines("%0270x\n" % value for value in sums)
-    with open(os.path.join(out, "solver_control.hex"), "w") as handle:
+    with open(os.path.join(arguments.out, "solver_control.hex"), "w") as handle:
         handle.writelines("%02x\n" % value for value in controls)
-    with open(os.path.join(out, "solver_expected.hex"), "w") as handle:
+    with open(os.path.join(arguments.out, "solver_expected.hex"), "w") as handle:
         handle.writelines("%080x\n" % value for value in expected)
-    print("solver cases: %d written, %d with saturation" % (count, saturations))
+    with open(os.path.join(arguments.out, "solver_coverage.hex"), "w") as handle:
+        handle.writelines("%08x\n" % value for value in flags)
+    with open(os.path.join(arguments.out, "solver_count.hex"), "w") as handle:
+        handle.write("%04x\n" % len(sums))
+
+    # Print the model's counts, which the bench must see again
+    print("solver cases: %d written; cases per row in the model:" % len(sums))
+    print("solver cases: %-12s %s" % ("row", " ".join("%5d" % row for row in range(6))))
+    for group, name in enumerate(ROW_COUNTS):
+        counts = [sum((word >> (6 * group + row)) & 1 for word in flags) for row in range(6)]
+        print("solver cases: %-12s %s" % (name, " ".join("%5d" % count for count in counts)))
 
 
 if __name__ == "__main__":

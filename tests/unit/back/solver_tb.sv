@@ -2,7 +2,7 @@
 
 module solver_tb;
 
-    localparam int CASES = 500;
+    localparam int MAXIMUM_CASES = 1024;
 
     logic          clk;
     logic          rst_n;
@@ -19,14 +19,28 @@ module solver_tb;
     logic          update_zero;
     logic [15:0]   update_dv [6];
 
-    logic [1079:0] sums_memory [CASES];
-    logic [7:0]    control_memory [CASES];
-    logic [319:0]  expected_memory [CASES];
+    logic [1079:0] sums_memory [MAXIMUM_CASES];
+    logic [7:0]    control_memory [MAXIMUM_CASES];
+    logic [319:0]  expected_memory [MAXIMUM_CASES];
+    logic [31:0]   coverage_memory [MAXIMUM_CASES];
+    logic [15:0]   count_memory [1];
 
+    int cases;
     int errors;
     int cycles;
     int cycles_six;
     int cycles_four;
+
+    // Saturation and skip flags of the running case, in the generator's layout
+    logic [5:0] eliminate_positive;
+    logic [5:0] eliminate_negative;
+    logic [5:0] scale_positive;
+    logic [5:0] scale_negative;
+    logic [5:0] pivot_skipped;
+    logic [29:0] observed;
+    int counts [5][6];
+    string count_names [5] = '{"eliminate +    ", "eliminate -    ", "scale +        ", "scale -        ", "pivot skipped  "};
+    int empty_counts;
 
     ame_solver dut (
         .clk           (gated_clk),
@@ -62,6 +76,26 @@ module solver_tb;
         forever #5 clk = !clk;
     end
 
+    // Watch the solver's saturation and pivot skips
+    // Sampling on the falling edge reads each stage's value in the cycle before the rising edge writes it.
+    always @(negedge clk) begin
+        if (dut.eliminate2_valid) begin
+            for (int i = 0; i < 6; i++) begin
+                if (i != int'(dut.eliminate2_pivot)) begin
+                    if (!dut.eliminate2_shifted[i][49] && dut.eliminate2_shifted[i][49:31] != '0) eliminate_positive[i] = 1'b1;
+                    if (dut.eliminate2_shifted[i][49] && dut.eliminate2_shifted[i][49:31] != '1) eliminate_negative[i] = 1'b1;
+                end
+            end
+        end
+        if (dut.scale2_valid) begin
+            if (!dut.scale2_shifted[49] && dut.scale2_shifted[49:31] != '0) scale_positive[dut.scale2_pivot] = 1'b1;
+            if (dut.scale2_shifted[49] && dut.scale2_shifted[49:31] != '1) scale_negative[dut.scale2_pivot] = 1'b1;
+        end
+        if (dut.reciprocal_valid && dut.reciprocal_skip) begin
+            pivot_skipped[dut.reciprocal_index] = 1'b1;
+        end
+    end
+
     // Run every case and compare theta and the update
     initial begin
         errors      = 0;
@@ -70,6 +104,14 @@ module solver_tb;
         $readmemh("solver_sums.hex", sums_memory);
         $readmemh("solver_control.hex", control_memory);
         $readmemh("solver_expected.hex", expected_memory);
+        $readmemh("solver_coverage.hex", coverage_memory);
+        $readmemh("solver_count.hex", count_memory);
+        cases = int'(count_memory[0]);
+        if (cases < 1 || cases > MAXIMUM_CASES) begin
+            $error("FAIL solver: case count %0d unreadable or out of range", cases);
+            $finish;
+        end
+        foreach (counts[group, row]) counts[group][row] = 0;
         rst_n          = 1'b0;
         sums_valid     = 1'b0;
         sums           = '0;
@@ -80,8 +122,13 @@ module solver_tb;
         repeat (4) @(posedge clk);
         #1 rst_n = 1'b1;
         repeat (2) @(posedge clk);
-        for (int t = 0; t < CASES; t++) begin
+        for (int t = 0; t < cases; t++) begin
             #1;
+            eliminate_positive = '0;
+            eliminate_negative = '0;
+            scale_positive     = '0;
+            scale_negative     = '0;
+            pivot_skipped      = '0;
             sums           = sums_memory[t];
             cu_width_code  = control_memory[t][1:0];
             cu_height_code = control_memory[t][3:2];
@@ -120,16 +167,40 @@ module solver_tb;
                 errors++;
                 $display("FAIL case %0d update_zero %0b", t, update_zero);
             end
+            observed = {pivot_skipped, scale_negative, scale_positive, eliminate_negative, eliminate_positive};
+            if (observed !== coverage_memory[t][29:0]) begin
+                errors++;
+                $display("FAIL case %0d saturation and skip flags %07x, the model gives %07x", t, observed, coverage_memory[t][29:0]);
+            end
+            for (int group = 0; group < 5; group++) begin
+                for (int row = 0; row < 6; row++) begin
+                    counts[group][row] += observed[6*group + row];
+                end
+            end
             if (t % 100 == 99) begin
                 $display("solver: %0d cases done, %0d errors", t + 1, errors);
             end
             repeat (t % 3) @(posedge clk);
         end
         $display("solver: 6x6 %0d cycles, 4x4 %0d cycles from sums_valid to pass_done", cycles_six, cycles_four);
-        if (errors == 0) begin
-            $display("PASS solver %0d cases", CASES);
+
+        // Report the cases per row and fail on any row that no case reached
+        $display("solver: cases per row   row 0 row 1 row 2 row 3 row 4 row 5");
+        empty_counts = 0;
+        for (int group = 0; group < 5; group++) begin
+            $display("solver: %s %6d%6d%6d%6d%6d%6d", count_names[group], counts[group][0], counts[group][1], counts[group][2], counts[group][3], counts[group][4], counts[group][5]);
+            for (int row = 0; row < 6; row++) begin
+                if (counts[group][row] == 0) empty_counts++;
+            end
+        end
+        if (empty_counts != 0) begin
+            $display("FAIL solver: %0d of the 30 counts are zero", empty_counts);
+        end
+
+        if (errors == 0 && empty_counts == 0) begin
+            $display("PASS solver %0d cases", cases);
         end else begin
-            $error("FAIL solver %0d errors", errors);
+            $error("FAIL solver %0d errors, %0d empty counts", errors, empty_counts);
         end
         $finish;
     end
