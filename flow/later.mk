@@ -105,6 +105,35 @@ $(FINAL_PICTURE): $(call stamp,picture)
 	python3 flow/picture.py $(FINAL_GDS) $@ > $(FINAL_DIR)/picture.log 2>&1 || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
 	@grep -h "^picture" $(FINAL_DIR)/picture.log
 
+# Draw the floorplan from the final DEF
+FLOORPLAN_PICTURE = $(FINAL_DIR)/$(DESIGN_NAME)_floorplan.png
+.PHONY: floorplan-picture test-floorplan-picture
+floorplan-picture: $(FLOORPLAN_PICTURE)
+
+$(call stage_stamp,floorplan_picture,final,$(FINAL_GDS) flow/floorplan_picture.py,$(FINAL_DEF))
+$(FLOORPLAN_PICTURE): $(call stamp,floorplan_picture)
+	python3 flow/floorplan_picture.py $(FINAL_DEF) $@ --lef $(SC_LEF) $(ADDITIONAL_LEFS) > $(FINAL_DIR)/floorplan_picture.log 2>&1 \
+	  || (tail -20 $(FINAL_DIR)/floorplan_picture.log; exit 1)
+	@grep -h "^floorplan" $(FINAL_DIR)/floorplan_picture.log
+
+# Show the floorplan picture failing on a DEF without macros, without pins, cut short or missing
+# The bad inputs are cut from the placed DEF, so that the test needs no routed layout.
+FLOORPLAN_PICTURE_TESTS = $(BUILD)/floorplan_picture_tests
+test-floorplan-picture: $(PLACE_DB)
+	@mkdir -p $(FLOORPLAN_PICTURE_TESTS)
+	sed -e '/^NETS /,$$d' -e '/ fakeram_256x[0-9]* /d' $(PLACE_DEF) > $(FLOORPLAN_PICTURE_TESTS)/no_macros.def
+	sed -e '/^NETS /,$$d' -e '/^PINS /,/^END PINS/{/^PINS \|^END PINS/!d}' $(PLACE_DEF) > $(FLOORPLAN_PICTURE_TESTS)/no_pins.def
+	sed -e '/^PINS /,$$d' $(PLACE_DEF) > $(FLOORPLAN_PICTURE_TESTS)/cut_short.def
+	@for case in no_macros no_pins cut_short missing; do \
+	  echo "floorplan picture: $$case"; \
+	  if python3 flow/floorplan_picture.py $(FLOORPLAN_PICTURE_TESTS)/$$case.def $(FLOORPLAN_PICTURE_TESTS)/$$case.png \
+	      --lef $(SC_LEF) $(ADDITIONAL_LEFS) > $(FLOORPLAN_PICTURE_TESTS)/$$case.log 2>&1; then \
+	    echo "floorplan picture: $$case drew a picture, but must fail"; exit 1; \
+	  fi; \
+	  grep -h "^floorplan: error" $(FLOORPLAN_PICTURE_TESTS)/$$case.log || { tail -5 $(FLOORPLAN_PICTURE_TESTS)/$$case.log; exit 1; }; \
+	done
+	@echo "floorplan picture: all bad inputs fail"
+
 # Time scan capture on the final database
 # Capture is not a sign-off mode. Its constraints time the ring crossing as synchronous and the reset pins as data.
 CAPTURE_DIR = $(BUILD)/capture
