@@ -6,6 +6,10 @@ LAYOUT = laypnr -exit
 SIMULATE = poppy sim
 PROVE = eqcheck
 
+# Simulate a file list: list, top, seed, threads, timescale
+# Leave threads or timescale empty for poppy's default. The exit status is 1 on $error or a failed assertion.
+simulation = $(SIMULATE) -f $(1) --top $(2) --seed $(3)$(if $(4), --threads $(4))$(if $(5), --timescale $(5))
+
 # Run synthesis
 # gatesyn reads the constraints at the slow corner and keeps its inner stages for the proof.
 define run_synthesis
