@@ -73,6 +73,10 @@ if vias == 0:
     print("stream: ERROR no via cells, the LEF files were not read")
     errors += 1
 
-output.write(env["FINAL_GDS"])
+# Write without the time of writing
+# The GDS header would otherwise carry the date, so that two builds of the same layout differ.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+output.write(env["FINAL_GDS"], options)
 report(f"wrote {env['FINAL_GDS']}, {errors} errors")
 sys.exit(1 if errors else 0)
