@@ -34,7 +34,7 @@ $(CELL_MODELS): tests/reset_x/make_cell_models.py
 	python3 tests/reset_x/make_cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --output $@
 
 # Simulate one bench: folder, top, sources
-simulate_bench = mkdir -p $(1) && printf '%s\n' $(3) > $(1)/files.f && $(SIMULATE) -f $(1)/files.f --top $(2) --seed 1 --threads $(CHECK_THREADS) > $(1)/sim.log 2>&1
+simulate_bench = mkdir -p $(1) && printf '%s\n' $(3) > $(1)/files.f && $(call simulation,$(1)/files.f,$(2),1,$(CHECK_THREADS)) > $(1)/sim.log 2>&1
 
 RESET_X_BENCH = $(MACRO_MODELS) -v $(CELL_MODELS) tests/reset_x/reset_x_tb.sv
 

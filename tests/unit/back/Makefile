@@ -18,7 +18,8 @@ all: lint reciprocal solver back verilator
 define run_bench
 	@mkdir -p $(BUILD_DIR)
 	@printf '%s\n' $(abspath $(2)) > $(BUILD_DIR)/$(1).f
-	cd $(BUILD_DIR) && $(SIMULATE) -f $(1).f --top $(1)_tb --seed $(SEED) | tee $(1).log | grep -E "PASS|FAIL|done|cycles"
+	@cd $(BUILD_DIR) && $(call simulation,$(1).f,$(1)_tb,$(SEED)) > $(1).log 2>&1; echo $$? > $(1).status; \
+	  grep -E "PASS|FAIL|done|cycles" $(1).log; exit $$(cat $(1).status)
 endef
 
 reciprocal:
@@ -31,7 +32,7 @@ define run_solver
 	python3 solver_cases.py $(1) 500 $(SEED) $(3)
 	@printf '%s\n' $(RTL)/ame_reciprocal.sv $(2) $(abspath solver_tb.sv) > $(1)/solver.f
 	@echo "solver: simulating $(2) in $(1)"
-	@cd $(1) && $(SIMULATE) -f solver.f --top solver_tb --seed $(SEED) > solver.log 2>&1; echo $$? > solver.status; \
+	@cd $(1) && $(call simulation,solver.f,solver_tb,$(SEED)) > solver.log 2>&1; echo $$? > solver.status; \
 	  grep -E "^solver:|PASS|FAIL" solver.log | head -40; echo "solver: simulation exit $$(cat solver.status)"
 endef
 
@@ -73,5 +74,6 @@ lint:
 verilator: solver back
 	cd $(BUILD_DIR) && for bench in reciprocal solver back; do \
 	  verilator --binary --timing -j 4 --top-module $${bench}_tb -Mdir vl_$$bench -f $$bench.f > vl_$$bench.log 2>&1 || exit 1; \
-	  ./vl_$$bench/V$${bench}_tb | grep -E "PASS|FAIL"; \
+	  ./vl_$$bench/V$${bench}_tb > vl_$$bench.run.log 2>&1; status=$$?; grep -E "PASS|FAIL" vl_$$bench.run.log; \
+	  if [ $$status -ne 0 ] || grep -q "FAIL" vl_$$bench.run.log; then echo "$$bench: FAIL in Verilator"; exit 1; fi; \
 	done

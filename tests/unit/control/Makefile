@@ -40,7 +40,7 @@ simulate:
 	@printf '%s\n' $(TEST_FILES) > $(BUILD_DIR)/control.f
 	@cd $(ROOT) && for run in $(RUNS); do \
 	  echo "control: run $$run"; \
-	  $(SIMULATE) -f $(BUILD_DIR)/control.f --top control_tb --timescale 1ns/1ps --seed $(SEED) $$run \
+	  $(call simulation,$(BUILD_DIR)/control.f,control_tb,$(SEED),,1ns/1ps) $$run \
 	    > $(BUILD_DIR)/simulate.log 2>&1; \
 	  grep -E "control: (CU|FIGURE|ERROR|last)|PASS|FAIL" $(BUILD_DIR)/simulate.log; \
 	  grep -q "CONTROL PASS" $(BUILD_DIR)/simulate.log || exit 1; \
