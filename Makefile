@@ -94,6 +94,7 @@ clean:
 include flow/later.mk
 include checks.mk
 include flow/handoff.mk
+include flow/results.mk
 
 # Run the sign-off function checks
 SIGNOFF_FUNCTION_OUT = $(BUILD)/signoff_function
