@@ -143,3 +143,14 @@ capture-timing: $(FINAL_GDS)
 	@echo "capture: $(FINAL_DB)"
 	$(call run_layout,$(CAPTURE_DIR)/capture.log,flow/capture_timing.tcl,CAPTURE_DIR=$(CAPTURE_DIR) CAPTURE_DB=$(FINAL_DB) CAPTURE_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef)
 	@grep -h "^capture" $(CAPTURE_DIR)/capture.log
+
+# Count the endpoints that each exception covers, mode by mode
+EXCEPTION_DIR = $(BUILD)/exceptions
+EXCEPTION_MODES = func mbist shift
+.PHONY: exception-report $(addprefix exception-report-,$(EXCEPTION_MODES))
+exception-report: $(addprefix exception-report-,$(EXCEPTION_MODES))
+
+$(addprefix exception-report-,$(EXCEPTION_MODES)): exception-report-%: $(FINAL_GDS)
+	@mkdir -p $(EXCEPTION_DIR)
+	$(call run_layout,$(EXCEPTION_DIR)/$*.log,flow/exception_report.tcl,EXCEPTION_MODE=$* EXCEPTION_REPORT=$(EXCEPTION_DIR)/$*.rpt EXCEPTION_DB=$(FINAL_DB) EXCEPTION_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef)
+	@grep -h "^exceptions:" $(EXCEPTION_DIR)/$*.log
