@@ -64,16 +64,15 @@
     "plusargs": [
       "+test=workload +expect_cu64_cycles=9058",
       "+test=mbist +fakeram_fault_writes=20 +fakeram_fault_from_ns=100",
+      "+test=mbist +fakeram_coupling_address=200",
       "+test=sizes",
-      "+test=edges",
-      "+test=cases +cases=degenerate,zero_first,saturation",
+      "+test=cases +cases=degenerate,zero_first,saturation,edges,rounding",
       "+test=sequence",
       "+test=backpressure +seed=1",
       "+test=reset",
       "+test=crossing",
       "+test=ring",
-      "+test=bist_busy",
-      "+test=rounding"
+      "+test=bist_busy"
     ]
   },
   "spec": "doc/specification.rst",

@@ -96,6 +96,10 @@ module azurite_ame_tb;
   end
 
   // Keep ring_clk on an unrelated phase
+  // A test may set ring_align_ns to stretch one low phase, so that the next rising edge of ring_clk comes that
+  // long after a rising edge of clk.
+  real ring_align_ns = -1.0;
+
   initial begin
     #1.3;
     forever begin
@@ -103,6 +107,11 @@ module azurite_ame_tb;
       #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
       #(ring_period_ns / 2.0);
+      if (ring_align_ns >= 0.0) begin
+        @(posedge clk);
+        #(ring_align_ns);
+        ring_align_ns = -1.0;
+      end
     end
   end
 

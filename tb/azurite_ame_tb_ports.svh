@@ -12,6 +12,8 @@
   int unsigned result_cycle [MAX_ORDER];
   int unsigned pred_last_cycle [MAX_ORDER];
   bit result_seen [MAX_ORDER];
+  bit result_risen [MAX_ORDER];
+  int early_final_cycle [MAX_ORDER];
   bit pred_complete [MAX_ORDER];
   int result_cost [MAX_ORDER];
   int drained_cost [MAX_ORDER];
@@ -98,6 +100,8 @@
     order[order_count] = cu;
     desc_taken[order_count] = 1'b0;
     result_seen[order_count] = 1'b0;
+    result_risen[order_count] = 1'b0;
+    early_final_cycle[order_count] = -1;
     pred_complete[order_count] = 1'b0;
     drained_cost[order_count] = 0;
     latency[order_count] = -1;
@@ -152,6 +156,15 @@
     @(negedge clk);
   endtask
 
+  // Note a final sample beat taken before the previous CU's result has appeared
+  // The engine frees when the previous result enters the result register, so a final beat may lead that result
+  // at the port by at most two cycles of register and sampling delay.
+  localparam int FINAL_BEAT_LEAD = 2;
+
+  function automatic void final_beat_taken(input int pos);
+    if (pos > 0 && !result_risen[pos - 1] && early_final_cycle[pos] < 0) early_final_cycle[pos] = int'(cycle);
+  endfunction
+
   // Drive the descriptor port
   always @(negedge clk) begin
     if (desc_fire) begin
@@ -175,6 +188,7 @@
         fail($sformatf("reference beat of stream CU %0d taken before its descriptor", ref_pos));
       if (ref_offset == ref_count[order[ref_pos]] - 1) begin
         ref_last_cycle[ref_pos] = cycle;
+        final_beat_taken(ref_pos);
         ref_pos = ref_pos + 1;
         ref_offset = 0;
       end else begin
@@ -198,6 +212,7 @@
         fail($sformatf("original beat of stream CU %0d taken before its descriptor", orig_pos));
       if (orig_offset == orig_count[order[orig_pos]] - 1) begin
         orig_last_cycle[orig_pos] = cycle;
+        final_beat_taken(orig_pos);
         orig_pos = orig_pos + 1;
         orig_offset = 0;
       end else begin
@@ -244,6 +259,11 @@
     int cu;
     int unsigned start;
     cu = order[pos];
+    result_risen[pos] = 1'b1;
+    if (pos + 1 < order_count && early_final_cycle[pos + 1] >= 0 &&
+        int'(cycle) - early_final_cycle[pos + 1] > FINAL_BEAT_LEAD)
+      fail($sformatf("a final sample beat of stream CU %0d was taken %0d cycles before stream CU %0d's result",
+                     pos + 1, int'(cycle) - early_final_cycle[pos + 1], pos));
     if (ref_pos <= pos || orig_pos <= pos) begin
       fail($sformatf("result of stream CU %0d before its last input beat", pos));
       return;
@@ -318,7 +338,8 @@
     logic [4:0] ports;
     ports = {desc_ready, ref_ready, orig_ready, result_valid, pred_valid};
     if (cycle < LOG_CYCLES) west_open_log[cycle] = {desc_ready === 1'b1, ref_ready === 1'b1, orig_ready === 1'b1};
-    if (!rst_history[2] || !rst_history[3]) begin
+    // In test mode the reset pin reaches the ports directly, so they close from the first edge with rst_n low
+    if ((test_mode === 1'b1) ? !rst_history[0] : (!rst_history[2] || !rst_history[3])) begin
       if (ports !== 5'b00000)
         fail($sformatf("core ports %b (desc, ref, orig ready, result, pred valid) open in reset, cycle %0d",
                        ports, cycle));

@@ -179,12 +179,17 @@
     int clean_cycles;
     int clean_limit;
     bit faulty;
+    bit coupled;
     bit counted_from;
+    int coupling_address;
+    logic [31:0] again_cycles;
     faulty = $value$plusargs("fakeram_fault_writes=%d", fault_writes);
+    coupled = $value$plusargs("fakeram_coupling_address=%d", coupling_address);
     counted_from = $value$plusargs("fakeram_fault_from_ns=%f", fault_from_ns);
-    expected_status = faulty ? 4'b1001 : 4'b0001;
-    expected_fail = faulty ? 32'h000f_ffff : 32'h0;
+    expected_status = (faulty || coupled) ? 4'b1001 : 4'b0001;
+    expected_fail = (faulty || coupled) ? 32'h000f_ffff : 32'h0;
     if (faulty) $display("word 255 of every macro stores all ones from its write %0d on", fault_writes);
+    if (coupled) $display("bit 1 of word %0d of every macro stores the complement of bit 0", coupling_address);
     reg_expect(ADDRESS_ID, UNIT_ID, 32'hffff_ffff, "ID");
     reg_expect(ADDRESS_BIST_STATUS, 32'h0, 32'hf, "BIST status before the test");
     issued = cycle;
@@ -214,7 +219,8 @@
     // next read in element (N - 1) mod 5 + 1 of background (N - 1) / 5, which for N = 20 is the last element,
     // from cycle 9,984. The read is sent 1,680 cycles early.
     clean_limit = counted_from ? 9984 : 7680;
-    if (!faulty) clean_cycles = clean_limit;
+    if (coupled) clean_cycles = 0;
+    else if (!faulty) clean_cycles = clean_limit;
     else if (counted_from) clean_cycles = 2560 * ((fault_writes - 1) / 5) + 256 + 512 * ((fault_writes - 1) % 5);
     else clean_cycles = 2560 * ((fault_writes - 5) / 5);
     if (clean_cycles > clean_limit) clean_cycles = clean_limit;
@@ -253,6 +259,17 @@
     wait_cycles(10);
     reg_expect(ADDRESS_BIST_STATUS, 32'h0, 32'hf, "BIST status after a core reset");
     reg_expect(ADDRESS_BIST_FAIL, 32'h0, 32'h000f_ffff, "BIST fail bits after a core reset");
+
+    // Run the test again, which must count its cycles afresh and find the same faults
+    $display("second BIST after the core reset");
+    reg_write(ADDRESS_CONTROL, 32'h1);
+    bist_wait_done(15000, value);
+    if (value[3:0] != expected_status) fail($sformatf("BIST status %h after the second test", value));
+    reg_expect(ADDRESS_BIST_FAIL, expected_fail, 32'h000f_ffff, "BIST fail bits of the second test");
+    reg_read(ADDRESS_BIST_CYCLES, again_cycles);
+    $display("second BIST_CYCLES reads %0d", again_cycles);
+    if (again_cycles != bist_cycles)
+      fail($sformatf("second BIST_CYCLES %0d, the first test read %0d", again_cycles, bist_cycles));
   endtask
 
   // Sequence with ready high, then with pred_ready held low
@@ -598,30 +615,94 @@
     wait_cycles(40);
     reg_expect(ADDRESS_ID, UNIT_ID, 32'hffff_ffff, "ID after an idle ring reset");
     reg_expect(ADDRESS_CU_COUNT, 32'd4, 32'hffff_ffff, "CU count kept over ring resets");
+    test_mode_resets();
+  endtask
+
+  // Both resets in test mode, where the synchronizers pass the pins straight through
+  task automatic test_mode_resets();
+    int unsigned opened;
+    $display("resets in test mode");
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #25;
+    test_mode = 1'b1;
+    #5;
+    stream_clear();
+    stream_add(0);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+
+    // Expect the descriptor port to open at the first edges after the release
+    while (desc_ready !== 1'b1 && cycle - release_cycle < 20) @(negedge clk);
+    opened = cycle - release_cycle;
+    $display("desc_ready high %0d cycles after the core reset pin rose in test mode", opened);
+    if (opened > 2) fail($sformatf("desc_ready took %0d cycles to rise after a reset in test mode", opened));
+    repeat (RING_HEADER_DELAY) @(negedge ring_clk);
+    reg_expect(ADDRESS_ID, UNIT_ID, 32'hffff_ffff, "ID in test mode");
+    check_bounds = 1'b1;
+    wait_stream(stream_budget());
+    check_bounds = 1'b0;
+    reg_expect(ADDRESS_CU_COUNT, 32'd1, 32'hffff_ffff, "CU count in test mode");
+
+    // Reset the core in mid-CU in test mode, then leave test mode inside the reset
+    stream_clear();
+    stream_add(1);
+    while (ref_pos < 1 || orig_pos < 1) @(negedge clk);
+    wait_cycles(100);
+    @(posedge clk);
+    #(0.4 * clk_period_ns);
+    rst_n = 1'b0;
+    reset_down_time = $realtime;
+    @(negedge clk);
+    @(negedge clk);
+    if (desc_ready !== 1'b0 || ref_ready !== 1'b0 || orig_ready !== 1'b0 || result_valid !== 1'b0 ||
+        pred_valid !== 1'b0)
+      fail("core ports still open at the first edge with rst_n low in test mode");
+    #25;
+    test_mode = 1'b0;
+    stream_clear();
+    stream_add(0);
+    west_present();
+    core_reset_end(20.0);
+    check_bounds = 1'b1;
+    wait_stream(stream_budget());
+    check_bounds = 1'b0;
+    reg_expect(ADDRESS_CU_COUNT, 32'd1, 32'hffff_ffff, "CU count after leaving test mode");
   endtask
 
   // Reset one domain with a command in flight, after an odd or even count of transfers
-  task automatic crossing_case(input bit core, input bit odd, input bit late);
+  task automatic crossing_case(input bit core, input bit odd, input bit late, input bit in_flight = 1'b1);
     logic [31:0] value;
     logic [47:0] frame;
     logic [31:0] first;
     logic [2:0] status;
     bit answered;
     $display("%s reset after an %s number of transfers, %s", core ? "core" : "ring", odd ? "odd" : "even",
-             late ? "command in the crossing" : "command arriving");
+             !in_flight ? "no command in flight" : late ? "command in the crossing" : "command arriving");
     if ((ring_transfers % 2 == 0) != odd) counted_read(ADDRESS_ID, value);
     counted_write(ADDRESS_CONTROL, 32'h1);
     if ((ring_transfers % 2 == 1) != odd) fail("transfer count parity is wrong");
     if (!core) wait_cycles(13000);
     back_read = back_write;
-    fork
-      ring_send({1'b0, 3'd0, 4'd0, ADDRESS_BIST_STATUS, 32'h0});
-      begin
-        repeat (late ? 6 : 3) @(posedge ring_clk);
-        if (core) core_reset_begin(late ? 0.45 : 0.2);
-        else ring_reset_begin(late ? 1.7 : 0.6);
-      end
-    join
+    if (in_flight) begin
+      fork
+        ring_send({1'b0, 3'd0, 4'd0, ADDRESS_BIST_STATUS, 32'h0});
+        begin
+          repeat (late ? 6 : 3) @(posedge ring_clk);
+          if (core) core_reset_begin(late ? 0.45 : 0.2);
+          else ring_reset_begin(late ? 1.7 : 0.6);
+        end
+      join
+    end else begin
+      // Leave the BIST request as the last command that crossed
+      repeat (20) @(posedge ring_clk);
+      if (core) core_reset_begin(0.3);
+      else ring_reset_begin(1.2);
+    end
     if (core) begin
       fork
         core_reset_end(20.0);
@@ -653,8 +734,8 @@
       counted_read(ADDRESS_BIST_STATUS, value);
       if (value[3:0] != first[3:0]) fail($sformatf("BIST status changed to %h after the reset: a command ran again", value));
     end
+    // The ring node answers RING_STATUS itself, so this read does not cross
     reg_expect(ADDRESS_RING_STATUS, dropped_answers << 8, 32'h0000_ff00, "commands dropped by core resets");
-    ring_transfers = ring_transfers + 1;
   endtask
 
   // Sweep a core reset across one command's path, counting the commands it drops
@@ -706,6 +787,7 @@
     crossing_case(1'b1, 1'b0, 1'b1);
     crossing_case(1'b0, 1'b1, 1'b1);
     crossing_case(1'b0, 1'b0, 1'b0);
+    crossing_case(1'b0, 1'b1, 1'b0, 1'b0);
     reset_drop_sweep();
     stream_clear();
     stream_add_case();
@@ -815,4 +897,14 @@
       if (value > 2) fail($sformatf("CU count %0d", value));
     end
     reg_expect(ADDRESS_CU_COUNT, 32'd2, 32'hffff_ffff, "CU count after two CUs");
+
+    // Read two registers in turn, with ring_clk moved across every phase of clk
+    $display("register reads across the phases of clk");
+    for (int k = 0; k < 600; k++) begin
+      @(negedge ring_clk);
+      ring_align_ns = clk_period_ns * k / 600.0;
+      @(posedge ring_clk);
+      if (k % 2 == 0) reg_expect(ADDRESS_ID, UNIT_ID, 32'hffff_ffff, $sformatf("ID at phase step %0d", k));
+      else reg_expect(ADDRESS_CU_COUNT, 32'd2, 32'hffff_ffff, $sformatf("CU count at phase step %0d", k));
+    end
   endtask

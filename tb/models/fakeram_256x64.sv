@@ -20,12 +20,20 @@ module fakeram_256x64 (
   int fault_address = 255;
   real fault_from_ns = 0.0;
   int write_count = 0;
+
+  // Couple two cells of one word when +fakeram_coupling_address=A is given
+  // Bit 1 of word A then always stores the complement of bit 0. Only a background with equal neighbouring
+  // columns (solid or row stripe) can see it.
+  int coupling_address = -1;
+
   initial begin
     if ($value$plusargs("fakeram_fault_writes=%d", fault_writes)) begin
       if ($value$plusargs("fakeram_fault_address=%d", fault_address)) begin
       end
-      if ($value$plusargs("fakeram_fault_from_ns=%f", fault_from_ns)) begin
-      end
+    end
+    if ($value$plusargs("fakeram_coupling_address=%d", coupling_address)) begin
+    end
+    if ($value$plusargs("fakeram_fault_from_ns=%f", fault_from_ns)) begin
     end
   end
 
@@ -34,6 +42,7 @@ module fakeram_256x64 (
       write_count = write_count + 1;
       if (write_count >= fault_writes) word = '1;
     end
+    if (int'(address) == coupling_address && $realtime >= fault_from_ns * 1ns) word[1] = ~word[0];
     return word;
   endfunction
 
