@@ -19,9 +19,28 @@ SIGNOFF_MBIST_OUT = $(BUILD)/signoff_mbist
 SIGNOFF_SUMMARY = $(BUILD)/signoff_summary.txt
 MBIST_WORKLOAD ?= +test=mbist
 
-.PHONY: views check-views test-check-views signoff signoff-main signoff-mbist checks-final
+# Plain constraints, one file a mode, checked against sign-off's figures
+SDC_MODES ?= func mbist shift
+PLAIN_SDC_DIR = $(VIEWS_DIR)/sdc
+VIEWS_PLAIN_SDC = $(foreach mode,$(SDC_MODES),$(PLAIN_SDC_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+SDC_CHECKS = $(foreach mode,$(SDC_MODES),check-sdc-$(mode)-slow check-sdc-$(mode)-fast)
+SDC_CHECK_DIR = $(VIEWS_DIR)/sdc_check
+SDC_TEST_DIR = $(VIEWS_DIR)/test/sdc
+SDC_SIGNOFF_OUT ?= $(SIGNOFF_MAIN_OUT)
+SDC_CHECK_TOLERANCE ?= 5
 
-views: $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_COPIES) $(VIEWS_SDC) check-views
+# Sign-off's parasitics of each corner, delivered beside the flow's own
+# The flow's extraction gives about 9% more capacitance than sign-off's, which moves the worst setup at SS by up to
+# 8 ps, so the integrator gets the parasitics that were signed off, and the plain constraints are checked on them.
+VIEWS_CORNER_SPEF = $(VIEWS_DIR)/$(DESIGN_NAME)_SS.spef $(VIEWS_DIR)/$(DESIGN_NAME)_FF.spef
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(SDC_SIGNOFF_OUT)/parasitics/%.spef
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+.PHONY: views check-views test-check-views check-sdc $(SDC_CHECKS) test-check-sdc signoff signoff-main signoff-mbist checks-final
+
+views: $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_COPIES) $(VIEWS_CORNER_SPEF) $(VIEWS_SDC) $(VIEWS_PLAIN_SDC) check-views check-sdc
 
 # Stamp the final layout, its netlist and parasitics, the constraints and the view script
 $(call stage_stamp,views,final,$(FINAL_GDS) $(SDC_FILES) flow/views.tcl,$(FINAL_DB) $(FINAL_NETLIST) $(FINAL_SPEF))
@@ -83,6 +102,57 @@ test-check-views: $(VIEWS_LIBS) $(VIEWS_DIR)/test/$(DESIGN_NAME)_both.lib
 	@if python3 flow/compare_views.py --slow $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib --fast $(VIEWS_DIR)/test/$(DESIGN_NAME)_both.lib; then \
 	  echo "test-check-views: FAIL, the check passed a fast view written with both corners loaded"; exit 1; \
 	else echo "test-check-views: the check fails on the fast view written with both corners loaded, as it must"; fi
+
+# Write the plain constraints of each mode
+# Each is read from the final layout on the built tree, so that the port delays are resolved to numbers and pins.
+$(call stage_stamp,plain_sdc,final,$(FINAL_GDS) $(SDC_FILES) flow/plain_sdc.tcl,$(FINAL_DB) $(FINAL_SPEF))
+
+$(PLAIN_SDC_DIR)/$(DESIGN_NAME)_%.sdc: $(call stamp,plain_sdc)
+	@mkdir -p $(PLAIN_SDC_DIR)
+	@echo "views: plain constraints of mode $*"
+	$(call run_layout,$(PLAIN_SDC_DIR)/plain_$*.log,flow/plain_sdc.tcl,$(VIEWS_ENV) PLAIN_SDC_MODE=$* PLAIN_SDC=$@)
+	@grep -h "^plain_sdc:" $(PLAIN_SDC_DIR)/plain_$*.log
+
+# Name the inputs of one check session: mode, corner and constraint file
+sdc_check_label = $(if $(filter slow,$(1)),SS,FF)
+sdc_check_spef = $(VIEWS_DIR)/$(DESIGN_NAME)_$(sdc_check_label).spef
+sdc_check_env = CHECK_SDC_MODE=$(1) CHECK_SDC_CORNER=$(2) CHECK_SDC_FILE=$(3) \
+  CHECK_SDC_LIBS="$(if $(filter slow,$(2)),$(LIB_FILES),$(FAST_LIB_FILES))" CHECK_SDC_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v \
+  CHECK_SDC_SPEF=$(call sdc_check_spef,$(2)) CHECK_SDC_REPORT=$(SDC_SIGNOFF_OUT)/report.json \
+  CHECK_SDC_TOLERANCE=$(SDC_CHECK_TOLERANCE)
+
+# Time each plain SDC in a fresh session and compare with sign-off
+# The session holds only the delivered netlist, the kit's and the macros' Liberty and the parasitics. It runs in
+# OpenSTA, the timer that sign-off uses, because the router's own timer computes some cell arcs a few picoseconds
+# apart from it (7.4 ps on the worst shift path at SS).
+TIMER = sta -no_splash -threads $(VIEWS_THREADS) -exit
+check-sdc: $(SDC_CHECKS)
+
+$(SDC_CHECKS): check-sdc-%: $(VIEWS_PLAIN_SDC) $(VIEWS_COPIES) $(VIEWS_CORNER_SPEF)
+	@mkdir -p $(SDC_CHECK_DIR)
+	@echo "check-sdc: $*"
+	@$(call sdc_check_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(PLAIN_SDC_DIR)/$(DESIGN_NAME)_$(word 1,$(subst -, ,$*)).sdc) \
+	  $(TIMER) flow/check_sdc.tcl > $(SDC_CHECK_DIR)/$*.log 2>&1 || (grep -h "check_sdc:\|Error" $(SDC_CHECK_DIR)/$*.log; exit 1)
+	@grep -h "^check_sdc:" $(SDC_CHECK_DIR)/$*.log
+
+# Show the check failing on the functional SDC without common.tcl and on the shift SDC judged as func
+test-check-sdc: $(VIEWS_PLAIN_SDC) $(VIEWS_COPIES) $(VIEWS_CORNER_SPEF)
+	@rm -rf $(SDC_TEST_DIR) && mkdir -p $(SDC_TEST_DIR)
+	cp constraints/func.sdc $(SDC_TEST_DIR)/func.sdc
+	@if $(call sdc_check_env,func,slow,$(SDC_TEST_DIR)/func.sdc) $(TIMER) flow/check_sdc.tcl > $(SDC_TEST_DIR)/func.log 2>&1; then \
+	  grep -h "^check_sdc:" $(SDC_TEST_DIR)/func.log; \
+	  echo "test-check-sdc: FAIL, the check passed func.sdc without common.tcl"; exit 1; \
+	elif ! grep -q "can't be read" $(SDC_TEST_DIR)/func.log; then \
+	  tail -20 $(SDC_TEST_DIR)/func.log; echo "test-check-sdc: FAIL, the check stopped before reading func.sdc"; exit 1; \
+	else grep -h "^check_sdc:" $(SDC_TEST_DIR)/func.log; \
+	  echo "test-check-sdc: the check fails on func.sdc without common.tcl, as it must"; fi
+	@if $(call sdc_check_env,func,slow,$(PLAIN_SDC_DIR)/$(DESIGN_NAME)_shift.sdc) $(TIMER) flow/check_sdc.tcl > $(SDC_TEST_DIR)/shift.log 2>&1; then \
+	  grep -h "^check_sdc:" $(SDC_TEST_DIR)/shift.log; \
+	  echo "test-check-sdc: FAIL, the check passed the shift SDC against the func figures"; exit 1; \
+	elif ! grep -q "apart" $(SDC_TEST_DIR)/shift.log; then \
+	  tail -20 $(SDC_TEST_DIR)/shift.log; echo "test-check-sdc: FAIL, the check stopped before comparing the shift SDC"; exit 1; \
+	else grep -h "^check_sdc:" $(SDC_TEST_DIR)/shift.log; \
+	  echo "test-check-sdc: the check fails on the shift SDC against the func figures, as it must"; fi
 
 # Run the whole sign-off
 signoff-main:
