@@ -13,7 +13,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final
-layout that ``make final`` leaves in ``build/final/``.
+layout that ``make final`` leaves in ``build/final/``. Run it after ``make
+signoff``, because it delivers sign-off's parasitics and checks the plain SDC
+against sign-off's figures. The files of run 17, the release run, are listed
+with their sizes in its record in ``runs/``.
 
 =========================== =========================================================
 File                        Contents
@@ -23,9 +26,20 @@ File                        Contents
 ``azurite_ame_slow.lib``    timing view at SS (0.63 V, 100 C), mode ``func``
 ``azurite_ame_fast.lib``    timing view at FF, mode ``func``
 ``azurite_ame.v``           final netlist, scan chains stitched, without fill cells
-``azurite_ame.spef``        parasitics extracted from the final layout
-``constraints/``            SDC of the modes ``func``, ``mbist`` and ``shift``
+``azurite_ame.spef``        parasitics of the flow's extraction, read for the views
+``azurite_ame_SS.spef``     parasitics that sign-off extracted at SS (maximum RC)
+``azurite_ame_FF.spef``     parasitics that sign-off extracted at FF (minimum RC)
+``sdc/azurite_ame_*.sdc``   plain SDC of the modes ``func``, ``mbist`` and ``shift``
+``constraints/``            the project's own SDC of the three modes and capture
+``results/``                BIST and scan simulation results of the final netlist
 =========================== =========================================================
+
+The Liberty views model mode ``func`` alone, with ``test_mode`` and
+``scan_en`` held at 0 and the BIST select at 0. You must time the other modes
+yourself, with the netlist, the sign-off SPEF of each corner and the plain
+SDC of each mode: ``shift``
+at 100 MHz on both clocks, ``mbist`` (the functional periods with the BIST
+select at 1), and scan capture, which has no plain SDC (see Scan).
 
 Each timing view is written in a session of its own, with one corner's
 libraries loaded, the final parasitics read and the clock trees propagated.
@@ -38,20 +52,47 @@ port's too. ``make views`` then checks that the clock-to-output of every
 ``result_data`` bit and the minimum period of ``clk`` are larger in the slow
 view than in the fast one.
 
-The files in ``constraints/`` must stay together, because ``func.sdc``,
-``mbist.sdc`` and ``shift.sdc`` each set the mode's values and then source
-``common.tcl``. ``common.tcl`` sources the sign-off command's SDC helper for
-``at_mean_arrival``, which puts each port delay at the mean clock arrival at
-the registers once ``clock_tree_built`` is set. You need that helper on your
-machine to read them as they are.
+Each plain SDC stands alone. It holds every clock, budget, load, case
+analysis and exception of its mode as a number or a port, with the port
+delays already placed at the mean clock arrival at the block's registers, so
+your timing tool reads it with no other file. Times are in ps and loads in
+fF. ``make views`` reads each one into a fresh timing session with only the
+final netlist, the sign-off SPEF of the corner and the kit's and the macros'
+Liberty, and fails if its worst setup or hold at SS or FF lies more than 5 ps
+from sign-off's figure for that mode and corner. In run 17:
+
+=========== ========== ============ ========== ============
+Mode        Setup SS   Setup SS     Hold FF    Hold FF
+            plain SDC  sign-off     plain SDC  sign-off
+=========== ========== ============ ========== ============
+``func``    +24.5 ps   +24.5 ps     +12.2 ps   +11.8 ps
+``mbist``   +24.5 ps   +24.5 ps     +12.2 ps   +11.8 ps
+``shift``   +157.9 ps  +158.3 ps    +12.2 ps   +11.8 ps
+=========== ========== ============ ========== ============
+
+The check also compares setup at FF and hold at SS, which the table leaves
+out. The largest difference of all is in ``shift`` hold at SS, +30.4 ps with
+the plain SDC against sign-off's +27.0 ps. It is within the tolerance, and
+its cause was not traced.
+
+Use the sign-off SPEF files for your own timing. The flow's extraction in
+``azurite_ame.spef`` holds 184.3 pF of net capacitance in run 17, against
+168.6 pF in sign-off's, and the timing views are written from it. In the
+views' sessions of run 17 it gave a worst setup at SS of +16.1 ps and a worst
+hold at FF of +14.4 ps in ``func``, against sign-off's +24.5 ps and
++11.8 ps.
+
+The project's own constraints in ``constraints/`` are what sign-off reads.
+``func.sdc``, ``mbist.sdc`` and ``shift.sdc`` each set the mode's values and
+then source ``common.tcl``, which sources the sign-off command's SDC helper,
+so they can't be read without it. Take the plain SDC instead.
 
 The timing views leave out exceptions that end on a clock (the ring crossing
 bounds), since the model has no paths inside the block. Every arc of the views
 starts or ends at a port.
 
-Figures of the views that ``make views`` wrote from the final layout of runs
-13 and 14 (``runs/``; run 14 signed off the same build), with the mean clock
-arrival at the registers from run 13's sign-off:
+Figures of the views that ``make views`` wrote in run 17, with the mean clock
+arrival at the registers from run 17's sign-off:
 
 =================================================== ============== ==============
 Figure                                              Slow (SS)      Fast (FF)
@@ -120,6 +161,55 @@ for at least 20 ns (Azurite-AME interface, section Resets), which is five
 ``ring_clk`` periods and lets both ends of the ring crossing see a reset of
 either domain. The reset inputs were bounded to 1 ns with no hold check.
 
+Timing exceptions
+-----------------
+
+The constraints hold two kinds of exception besides the case analysis of
+each mode (``test_mode``, ``scan_en`` and the BIST select buffer's output,
+held at the values in Modes). ``make exception-report`` counts, on the final
+database, the endpoints that each one covers. Run 17's figures are in the
+table, 831 endpoints over the three modes. Each of them lies under two
+exceptions, the bound and the cut hold check, and sign-off's
+``excepted_endpoints`` of 1,662 in run 17 is twice 831. The sign-off command
+does not list its endpoints, so the two counts were not matched one by one.
+
+================================== ============ ========= =================================================
+Exception                          Modes        Endpoints Reason
+================================== ============ ========= =================================================
+``clk`` to ``ring_clk``: at most   func, mbist  37 each   Register ring crossing. The ring node's captured
+1 ns, no hold check                                       answer (32 data bits and 2 status bits), the
+                                                          synchronizers of the response toggle and of the
+                                                          core reset in the ring domain, and the scan input
+                                                          of the ring reset synchronizer's first stage,
+                                                          which starts chain 3 at ``scan_in[3]``.
+``ring_clk`` to ``clk``: at most   func, mbist  13 each   Register ring crossing. The register block's held
+1 ns, no hold check                                       command (8 address bits, the write flag and a
+                                                          data bit), the synchronizers of the request
+                                                          toggle and of the ring reset in the core domain,
+                                                          and one scan input behind chain 3's lockup latch.
+``rst_n``: at most 1 ns, no hold   func, mbist  2 each    The first stage of the core reset synchronizer
+check                                                     and its bypass gate.
+                                   shift        644       The same, and every register that the core reset
+                                                          reaches through the bypass, since ``test_mode``
+                                                          is 1.
+``ring_rst_n``: at most 1 ns, no   func, mbist  2 each    The first stage of the ring reset synchronizer
+hold check                                                and its bypass gate.
+                                   shift        79        The same, the ring node's registers and one
+                                                          register of the register block, reached through
+                                                          the bypass.
+================================== ============ ========= =================================================
+
+No path between two registers of one clock lies under a crossing bound. The
+clock bounds start at one clock and end at the other, so they cover only
+crossings, and each of those is a toggle with held data, or a synchronizer,
+or a scan input, which ``scan_en`` holds off in these modes. In ``shift``
+both clocks share one waveform and the crossing is timed as synchronous, with
+setup and hold. The reset bounds start at a port. In ``func`` and ``mbist``
+they end at the synchronizers alone. In ``shift`` the bound of 1 ns is
+tighter than the 10 ns period, so it relaxes no setup check, and the hold
+checks that it cuts start at reset pins that the tester holds static through
+shift.
+
 Port budgets and loads
 ----------------------
 
@@ -152,8 +242,9 @@ The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 17 of each,
 Connect your grid to every strap. M8 and M9 carry the block's mesh and M5
 reaches the macros.
 
-The static drop is measured from the straps, with every macro at its
-estimate (8 mW for a 256x128 macro, 5 mW for a 256x64 one), and must stay
+The static drop is measured from the straps, with every macro counted at
+its estimate (8 mW for a 256x128 macro, 5 mW for a 256x64 one) and its own
+Liberty power, as the next paragraphs explain, and must stay
 within 3% of the supply on each rail in ``func`` and in ``mbist``
 (Azurite-AME specification, section Power grid). The drop of your grid down
 to the straps adds to the block's own, so the chip's budget for each rail is
@@ -163,17 +254,26 @@ and your grid must hold the rest.
 =========== ======== ========== ======== ===============================================
 Mode        Power    Drop VDD   Drop VSS Run
 =========== ======== ========== ======== ===============================================
-``func``    228.2 mW 1.89%      1.85%    run 14, workload ``test=workload``
-``mbist``   208.3 mW 1.87%      1.85%    run 14's ``mbist`` part, workload ``+test=mbist``
+``func``    228.2 mW 1.89%      1.85%    run 17, workload ``test=workload``
+``mbist``   207.6 mW 1.87%      1.86%    run 17's ``mbist`` part, workload ``+test=mbist``
 =========== ======== ========== ======== ===============================================
 
 Both runs are the sign-off command's power and IR checks, at the typical
 corner, on the final layout, with the testbench run given as the workload
 simulated on the final netlist. The ``mbist`` figure is the average over its
-whole testbench run of 13.9 us, of which the test on all 20 macros takes
-10.3 us and one CU follows it. In both modes about 180 mW of the power is in
-the macros at their estimates, and the worst drop lies at a macro, so both
-figures are estimates.
+whole testbench run of 24.5 us, which holds two tests of all 20 macros, of
+10.3 us each, with two CUs and a core reset between them.
+
+The sign-off command counts each macro twice: once by its own Liberty power
+(2.81 mW for every macro in run 17's ``func`` workload, 2.68 mW internal and
+0.13 mW leakage) and once by the specification's estimate,
+which it adds on top. Of run 17's 180.3 mW of macro power in ``func``,
+124.0 mW are the estimates (eight 256x128 macros at 8 mW and twelve 256x64
+macros at 5 mW) and 56.3 mW the macros' Liberty. With each macro at its
+estimate alone, as the specification counts it, the ``func`` power is
+171.9 mW. The drop grows with the current, so the drops in the table bound
+the drops at that power. The worst drop lies at a macro, so the figures are
+estimates either way.
 
 Modes
 -----
@@ -191,8 +291,11 @@ modes, because the block was timed with both held at 0 there. The BIST select
 is a register inside the block. It is 0 after the core reset and rises only
 while a BIST requested through the register ring runs, so you hold it by not
 requesting a BIST. In ``test_mode`` the reset synchronizers are bypassed and
-the reset pins act directly, so the tester must hold both resets high during
-shift.
+the reset pins act directly on the registers' reset logic. The resets are
+synchronous, so a shift works with either level (the scan results below were
+shifted with both resets low), but the tester must hold both resets static
+through shift and high through a capture that should not reset the
+registers.
 
 Scan
 ----
@@ -201,7 +304,7 @@ The block has 16 scan chains, each from ``scan_in[i]`` on the west edge to
 ``scan_out[i]`` on the east edge, shifted with ``scan_en`` and ``test_mode``
 high at up to 100 MHz on both clocks with one waveform. The chains of the final
 layout hold 1,112 or 1,113 flip-flops each (17,803 in all, from the chain
-check on run 14's final layout). The ASAP7 scan flip-flop has only an
+check on run 17's final layout). The ASAP7 scan flip-flop has only an
 inverted output, so each flip-flop inverts the data that it passes on, and a
 chain returns its input inverted where it holds an odd number of inversions. One lockup latch sits where a
 chain passes from the ``ring_clk`` flip-flops to the ``clk`` flip-flops. The
@@ -212,8 +315,8 @@ the signed-off modes in the table above. ``constraints/capture.sdc`` sets
 ``test_mode`` 1, ``scan_en`` 0 and both clocks on one 10 ns waveform, times
 the ring crossing as synchronous and the reset pins as data, with setup and
 hold. ``make capture-timing`` times it on the final database at SS for setup
-and FF for hold. On the final layout of run 15 (the layout of runs 13 and 14)
-no path fails, so no flop needs masking:
+and FF for hold. On run 17's final layout no path fails, so no flop needs
+masking:
 
 =============================== ================ ===============
 Paths                           Setup at SS      Hold at FF
@@ -225,9 +328,11 @@ From ``rst_n``                  +6,344.3 ps      +26.2 ps
 From ``ring_rst_n``             +6,663.5 ps      +94.3 ps
 =============================== ================ ===============
 
-The worst hold path runs between two data flops of one reference store
-macro's wrapper (``u_reference_store.g_bank[0].g_macro[3].u_macro``), the
-same path as in the functional mode. The hold figure at SS is +19.1 ps.
+The worst hold path ends at the scan input of a data flop in one reference
+store macro's wrapper (``u_reference_store.g_bank[0].g_macro[3].u_macro``,
+``macro_data[84]``). Capture holds ``scan_en`` at 0, so that input carries no
+data then, but its path is timed all the same. The hold figure at SS is
++19.1 ps.
 
 MBIST
 -----
@@ -240,8 +345,36 @@ fail bit a macro, and ``BIST_CYCLES`` the ``clk`` cycles that the test took.
 A request first closes ``desc_ready``, lets accepted CUs finish and drain, and
 only then runs the test, so you can request it at any time. The west ports
 were closed for 10,258 cycles in the testbench's MBIST run, against the
-specification's 12,000. That count came from the RTL in run 14's bench check
+specification's 12,000. That count came from the RTL in run 17's bench check
 and again from the final netlist in the simulation of its ``mbist`` part.
+
+BIST and scan results
+---------------------
+
+``make views`` also simulates the final netlist with the kit's cell models
+and the macro models, and writes the hand-off's BIST and scan results into
+``results/``: ``summary.txt``, ``scan_shift.txt`` with each chain's pattern
+and result, and ``mbist.txt``. Run 17's results, with excerpts in ``runs/``:
+
+======================== ==========================================================================
+Run                      Result
+======================== ==========================================================================
+Scan shift               16 of 16 chains pass, 1,112 to 1,113 flops, 1,305 shift cycles
+MBIST, clean             ``BIST_STATUS`` 1 (done), ``BIST_FAIL`` 00000, ``BIST_CYCLES`` 10,252
+MBIST, 256x128 fault     ``BIST_STATUS`` 9 (done, fail), ``BIST_FAIL`` 00040, ``BIST_CYCLES`` 10,252
+MBIST, 256x64 fault      ``BIST_STATUS`` 9 (done, fail), ``BIST_FAIL`` 20000, ``BIST_CYCLES`` 10,252
+======================== ==========================================================================
+
+The scan run shifts one pattern through all 16 chains at once with
+``test_mode`` and ``scan_en`` high, and each chain returns it after exactly
+its traced length, inverted where the chain holds an odd number of
+inversions. The MBIST runs request the test through the register ring as in
+the previous section. A planted fault is a bit stuck in one macro of each
+size, and it sets exactly that macro's bit of ``BIST_FAIL``: bit 6 for
+``u_reference_store.g_bank[1].g_macro[2]`` (bit 37 at address 90 stuck at 1),
+bit 17 for ``u_prediction_store.g_macro[1]`` (bit 21 at address 17 stuck at
+0). ``BIST_CYCLES`` counts the test itself, and the west ports stay closed for
+10,258 cycles, from the request to the end of the test.
 
 What is estimated
 -----------------
@@ -251,5 +384,6 @@ views only. Their Liberty has a typical corner alone, which the block times at
 SS and FF with a 10% derate each way, so every figure that involves a macro
 pin, the functional SRAM-port slack among them, is an estimate. The macro
 cells in the GDS are empty, so you must merge the real macros' layout before
-your own DRC and LVS. The macros' power is the specification's estimate and
-not a measurement, and so are the IR-drop figures that rest on it.
+your own DRC and LVS. The macros' power is the specification's estimate added
+to their abstract Liberty power (see Supply and IR drop), not a measurement,
+and so are the IR-drop figures that rest on it.

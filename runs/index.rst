@@ -25,14 +25,19 @@ Run   Stage reached       WNS          TNS        Hold       Overflow  DRC      
 12    release sign-off    +24.5 ps     0          +7.3 ps    0         0          148,953 59,624
 13    15 ps hold margin   +24.5 ps     0          +11.8 ps   0         0          150,691 59,750
 14    release sign-off    +24.5 ps     0          +11.8 ps   0         0          150,691 59,750
+15    second draws        n/a          n/a        n/a        0         0          150,691 59,750
+16    bench checks        n/a          n/a        n/a        n/a       n/a        n/a     n/a
+17    release 1.0         +24.5 ps     0          +11.8 ps   0         0          150,691 59,750
 ===== =================== ============ ========== ========== ========= ========== ======= ==========
 
 Areas include the 19,663 um2 of macros. DRC counts the router's own violations
 until the sign-off deck has run; run 7's, 11's, 12's and 13's layouts also
 passed the deck, and run 14 signed off run 13's layout. Run 5's, 7's, 8's and
-11's to 14's timing figures are sign-off's slack check, worst over the three
-modes and the corners, and run 6's, 9's and 10's are the flow's own final
-report.
+11's to 14's and 17's timing figures are sign-off's slack check, worst over
+the three modes and the corners, and run 6's, 9's and 10's are the flow's own
+final report. Run 15 rebuilt run 13's layout on a new machine and judged
+further DRC and mutant draws on it without timing it, and run 16 changed
+only the bench.
 
 The records are, in order: first synthesis and the lane count, first
 placement and the threshold mix, RTL path fixes at placement, and timing
@@ -41,11 +46,13 @@ sign-off timing, the first whole sign-off, the first ``make signoff`` from a
 clean checkout, the hold ECO, the supply mesh that followed it, the slew
 repair in a ``make signoff`` that was cut off, the first whole ``make
 signoff`` to pass, the same at the release bars, the wider hold margin whose
-power check missed its workload, and its release sign-off.
+power check missed its workload, its release sign-off, the second draws
+of DRC windows and mutants, the bench checks for the survivors of those
+draws, and the release run of release 1.0.
 
 ``runs/signoff.csv`` holds the main figures of run 11, written by the sign-off
-command, and later whole runs are held to it: runs 12 and 14 were within 2% of
-every figure.
+command, and later whole runs are held to it: runs 12, 14 and 17 were within
+2% of every figure.
 
 RTL freeze
 ----------
