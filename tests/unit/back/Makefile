@@ -71,7 +71,7 @@ lint:
 	verilator --lint-only -Wall $(RTL)/ame_gradient.sv
 
 # Build and run each bench in Verilator as sign-off does
-verilator: solver back
+verilator: reciprocal solver back
 	cd $(BUILD_DIR) && for bench in reciprocal solver back; do \
 	  verilator --binary --timing -j 4 --top-module $${bench}_tb -Mdir vl_$$bench -f $$bench.f > vl_$$bench.log 2>&1 || exit 1; \
 	  ./vl_$$bench/V$${bench}_tb > vl_$$bench.run.log 2>&1; status=$$?; grep -E "PASS|FAIL" vl_$$bench.run.log; \

@@ -7,7 +7,7 @@ BUILD_DIR := $(ROOT)/build/control/unit
 SEED ?= 1
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
-TEST_FILES := tests/unit/control/ICGx2_ASAP7_75t_L.sv tests/unit/control/BUFx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
+TEST_FILES := tests/unit/control/ICGx2_ASAP7_75t_L.sv tests/unit/control/BUFx2_ASAP7_75t_L.sv tests/unit/control/AND2x2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
               $(RTL_FILES) tests/unit/control/control_tb.sv
 
 # Scenarios: case and plusargs, one a line
@@ -32,7 +32,7 @@ all: lint simulate verilator
 
 lint:
 	cd $(ROOT) && verilator --lint-only -Wall --top-module azurite_ame $(RTL_FILES) \
-	  tests/unit/control/ICGx2_ASAP7_75t_L.sv tests/unit/control/BUFx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+	  tests/unit/control/ICGx2_ASAP7_75t_L.sv tests/unit/control/BUFx2_ASAP7_75t_L.sv tests/unit/control/AND2x2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
 
 # Run every scenario in the four-state simulator
 simulate:
