@@ -93,6 +93,7 @@ clean:
 
 include flow/later.mk
 include checks.mk
+include flow/functional_eco.mk
 include flow/handoff.mk
 include flow/results.mk
 
@@ -107,7 +108,7 @@ model-check:
 
 # Run every CI check and count the outcomes
 TEST_TARGETS = model-check signoff-function synth floorplan place check-floorplan test-floorplan-check \
-               early equivalence checks test-checks
+               early equivalence checks test-checks signoff-eco-function
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)
 

@@ -13,6 +13,8 @@ CHECK_DEF = $(CHECK_STAGE_DIR)/$(DESIGN_NAME).def
 CHECK_NETLIST = $(CHECK_STAGE_DIR)/$(DESIGN_NAME).v
 CHECK_SPEF ?=
 CHECK_CLOCKS ?= ideal
+CHECK_DESIGN_FILES ?= $(DESIGN_FILES)
+CHECK_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 
 RESET_X_DIR = $(CHECKS_DIR)/reset_x
 SCAN_DIR = $(CHECKS_DIR)/scan
@@ -43,12 +45,12 @@ reset-x: reset-x-rtl reset-x-synth reset-x-layout
 
 reset-x-rtl: $(CELL_MODELS)
 	@echo "reset_x: RTL"
-	@$(call simulate_bench,$(RESET_X_DIR)/rtl,reset_x_tb,$(DESIGN_FILES) $(RESET_X_BENCH)); status=$$?; \
+	@$(call simulate_bench,$(RESET_X_DIR)/rtl,reset_x_tb,$(CHECK_DESIGN_FILES) $(RESET_X_BENCH)); status=$$?; \
 	  grep -h "^reset_x:" $(RESET_X_DIR)/rtl/sim.log; exit $$status
 
-reset-x-synth: $(CELL_MODELS) $(SYNTH_NETLIST)
-	@echo "reset_x: $(SYNTH_NETLIST)"
-	@$(call simulate_bench,$(RESET_X_DIR)/synth,reset_x_tb,$(SYNTH_NETLIST) $(RESET_X_BENCH)); status=$$?; \
+reset-x-synth: $(CELL_MODELS) $(CHECK_SYNTH_NETLIST)
+	@echo "reset_x: $(CHECK_SYNTH_NETLIST)"
+	@$(call simulate_bench,$(RESET_X_DIR)/synth,reset_x_tb,$(CHECK_SYNTH_NETLIST) $(RESET_X_BENCH)); status=$$?; \
 	  grep -h "^reset_x:" $(RESET_X_DIR)/synth/sim.log; exit $$status
 
 reset-x-layout: $(CELL_MODELS) $(CHECK_DB)
