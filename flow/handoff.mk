@@ -4,11 +4,32 @@ VIEWS_DIR = $(BUILD)/views
 VIEWS_THREADS ?= 4
 VIEWS_SDC_DIR = $(VIEWS_DIR)/timing_constraints
 FINAL_SPEF ?= $(FINAL_DIR)/$(DESIGN_NAME).spef
+
+# Release that the views deliver
+# Release 1.1 is the functional ECO on the final database of release 1.0, which make views RELEASE=1.0 delivers.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+HANDOFF_STAGE = final
+HANDOFF_DB = $(FINAL_DB)
+HANDOFF_GDS = $(FINAL_GDS)
+HANDOFF_NETLIST = $(FINAL_NETLIST)
+HANDOFF_SPEF = $(FINAL_SPEF)
+HANDOFF_SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN_NAME)
+else ifeq ($(RELEASE),1.1)
+HANDOFF_STAGE = functional_eco_final
+HANDOFF_DB = $(FUNCTIONAL_ECO_FINAL_DB)
+HANDOFF_GDS = $(FUNCTIONAL_ECO_FINAL_GDS)
+HANDOFF_NETLIST = $(FUNCTIONAL_ECO_FINAL_NETLIST)
+HANDOFF_SPEF = $(FUNCTIONAL_ECO_FINAL_SPEF)
+HANDOFF_SIGNOFF_OUT = $(FUNCTIONAL_ECO_SIGNOFF_OUT)
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
 VIEWS_LEF = $(VIEWS_DIR)/$(DESIGN_NAME).lef
 VIEWS_LIBS = $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
 VIEWS_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .v .spef)
 VIEWS_SDC = $(addprefix $(VIEWS_DIR)/constraints/,$(notdir $(SDC_FILES)))
-VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_SPEF=$(FINAL_SPEF) \
+VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_SPEF=$(HANDOFF_SPEF) FINAL_DB=$(HANDOFF_DB) \
             VIEWS_SDC=$(VIEWS_SDC_DIR)/func.sdc
 
 SIGNOFF_JOBS ?= 4
@@ -26,7 +47,7 @@ VIEWS_PLAIN_SDC = $(foreach mode,$(SDC_MODES),$(PLAIN_SDC_DIR)/$(DESIGN_NAME)_$(
 SDC_CHECKS = $(foreach mode,$(SDC_MODES),check-sdc-$(mode)-slow check-sdc-$(mode)-fast)
 SDC_CHECK_DIR = $(VIEWS_DIR)/sdc_check
 SDC_TEST_DIR = $(VIEWS_DIR)/test/sdc
-SDC_SIGNOFF_OUT ?= $(SIGNOFF_MAIN_OUT)
+SDC_SIGNOFF_OUT ?= $(HANDOFF_SIGNOFF_OUT)
 SDC_CHECK_TOLERANCE ?= 5
 
 # Sign-off's parasitics of each corner, delivered beside the flow's own
@@ -43,21 +64,21 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(SDC_SIGNOFF_OUT)/parasitics/%.spef
 views: $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_COPIES) $(VIEWS_CORNER_SPEF) $(VIEWS_SDC) $(VIEWS_PLAIN_SDC) check-views check-sdc
 
 # Stamp the final layout, its netlist and parasitics, the constraints and the view script
-$(call stage_stamp,views,final,$(FINAL_GDS) $(SDC_FILES) flow/views.tcl,$(FINAL_DB) $(FINAL_NETLIST) $(FINAL_SPEF))
+$(call stage_stamp,views,$(HANDOFF_STAGE),$(HANDOFF_GDS) $(SDC_FILES) flow/views.tcl,$(HANDOFF_DB) $(HANDOFF_NETLIST) $(HANDOFF_SPEF))
 VIEWS_STAMP = $(call stamp,views)
 
 # Copy the layout, netlist and parasitics
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_GDS) $@
+	cp $(HANDOFF_GDS) $@
 
 $(VIEWS_DIR)/$(DESIGN_NAME).v: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_NETLIST) $@
+	cp $(HANDOFF_NETLIST) $@
 
 $(VIEWS_DIR)/$(DESIGN_NAME).spef: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_SPEF) $@
+	cp $(HANDOFF_SPEF) $@
 
 # Deliver the constraints of every mode
 $(VIEWS_DIR)/constraints/%: $(VIEWS_STAMP)
@@ -74,14 +95,14 @@ $(VIEWS_SDC_DIR)/%: $(VIEWS_STAMP)
 # Write the abstract
 $(VIEWS_LEF): $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
-	@echo "views: abstract of $(FINAL_DB)"
+	@echo "views: abstract of $(HANDOFF_DB)"
 	$(call run_layout,$(VIEWS_DIR)/abstract.log,flow/views.tcl,$(VIEWS_ENV) VIEWS_STEP=abstract)
 	@grep -h "^views:" $(VIEWS_DIR)/abstract.log
 
 # Write one timing view a session, each with one corner loaded
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_STAMP) | $(addprefix $(VIEWS_SDC_DIR)/,$(notdir $(SDC_FILES)))
 	@mkdir -p $(VIEWS_DIR)
-	@echo "views: $* timing of $(FINAL_DB)"
+	@echo "views: $* timing of $(HANDOFF_DB)"
 	$(call run_layout,$(VIEWS_DIR)/timing_$*.log,flow/views.tcl,$(VIEWS_ENV) VIEWS_STEP=timing VIEWS_CORNER=$*)
 	@grep -h "^views:" $(VIEWS_DIR)/timing_$*.log
 
@@ -105,7 +126,7 @@ test-check-views: $(VIEWS_LIBS) $(VIEWS_DIR)/test/$(DESIGN_NAME)_both.lib
 
 # Write the plain constraints of each mode
 # Each is read from the final layout on the built tree, so that the port delays are resolved to numbers and pins.
-$(call stage_stamp,plain_sdc,final,$(FINAL_GDS) $(SDC_FILES) flow/plain_sdc.tcl,$(FINAL_DB) $(FINAL_SPEF))
+$(call stage_stamp,plain_sdc,$(HANDOFF_STAGE),$(HANDOFF_GDS) $(SDC_FILES) flow/plain_sdc.tcl,$(HANDOFF_DB) $(HANDOFF_SPEF))
 
 $(PLAIN_SDC_DIR)/$(DESIGN_NAME)_%.sdc: $(call stamp,plain_sdc)
 	@mkdir -p $(PLAIN_SDC_DIR)
@@ -171,13 +192,16 @@ checks-final:
 
 # Rebuild to GDS, sign off and check, and fail at the end on any miss
 # Each part runs whatever the earlier ones gave, so one run shows every miss.
-SIGNOFF_PARTS = final signoff-main signoff-mbist checks-final
+# The functional ECO of release 1.1 follows on the final database of release 1.0, with its own configuration.
+SIGNOFF_PARTS = final signoff-main signoff-mbist checks-final functional-eco-final signoff-eco signoff-eco-mbist \
+                checks-functional-eco
+SIGNOFF_REPORTS = $(SIGNOFF_MAIN_OUT)/report.json $(SIGNOFF_MBIST_OUT)/report.json \
+                  $(FUNCTIONAL_ECO_SIGNOFF_OUT)/report.json $(FUNCTIONAL_ECO_MBIST_OUT)/report.json
 signoff:
-	@rm -f $(SIGNOFF_SUMMARY) $(SIGNOFF_MAIN_OUT)/report.json $(SIGNOFF_MBIST_OUT)/report.json
+	@rm -f $(SIGNOFF_SUMMARY) $(SIGNOFF_REPORTS)
 	@for part in $(SIGNOFF_PARTS); do \
 	  echo "signoff: $$part"; \
 	  $(MAKE) --no-print-directory $$part; \
 	  echo "$$part exit $$?" >> $(SIGNOFF_SUMMARY); \
 	done
-	@python3 flow/signoff_summary.py --parts $(SIGNOFF_SUMMARY) \
-	  --report $(SIGNOFF_MAIN_OUT)/report.json --report $(SIGNOFF_MBIST_OUT)/report.json
+	@python3 flow/signoff_summary.py --parts $(SIGNOFF_SUMMARY) $(addprefix --report ,$(SIGNOFF_REPORTS))

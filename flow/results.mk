@@ -3,7 +3,7 @@
 RESULTS_DIR = $(VIEWS_DIR)/results
 RESULTS_THREADS ?= 4
 RESULTS_TIMEOUT ?= 900
-RESULTS_NETLIST = $(FINAL_NETLIST)
+RESULTS_NETLIST = $(HANDOFF_NETLIST)
 RESULTS_CHAINS = $(RESULTS_DIR)/scan/chains.json
 RESULTS_HEADER = $(RESULTS_DIR)/scan/scan_chains.svh
 RESULTS_WRITER = tests/results/write_results.py
@@ -24,7 +24,7 @@ RESULTS_SCAN_BENCH = -v $(CELL_MODELS) +incdir+$(RESULTS_DIR)/scan tests/scan/sc
                      tests/results/scan_pattern_probe.sv
 RESULTS_MBIST_BENCH = -v $(CELL_MODELS) tests/results/mbist_results_tb.sv
 RESULTS_SCAN_SOURCES = $(CELL_MODELS) $(MACRO_MODELS) tests/scan/scan_shift_tb.sv tests/results/scan_pattern_probe.sv
-RESULTS_MBIST_SOURCES = $(FINAL_GDS) $(CELL_MODELS) tests/results/mbist_results_tb.sv
+RESULTS_MBIST_SOURCES = $(HANDOFF_GDS) $(CELL_MODELS) tests/results/mbist_results_tb.sv
 RESULTS_FAULTY_FILES = $(RESULTS_NETLIST) $(FAULTY_MODELS) $(RESULTS_MBIST_BENCH)
 
 # Simulate one run: folder, top, sources, plusargs
@@ -43,7 +43,7 @@ endef
 .PHONY: handoff-results test-handoff-results
 
 # Trace the chains of the final netlist
-$(RESULTS_CHAINS): $(FINAL_GDS) scripts/check_scan_chains.py
+$(RESULTS_CHAINS): $(HANDOFF_GDS) scripts/check_scan_chains.py
 	@mkdir -p $(dir $@)
 	python3 scripts/check_scan_chains.py --netlist $(RESULTS_NETLIST) --lef $(CHECK_LEFS) --trace \
 	  --write $@ --header $(RESULTS_HEADER)
