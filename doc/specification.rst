@@ -206,6 +206,16 @@ in the following exact integer steps. ``>>`` is an arithmetic shift and
 3. ``theta[k]`` is ``A[k][n]`` for a pivot that was not skipped, and 0
    otherwise. It carries 16 fraction bits.
 
+New in release 1.1: a solve saturates when any ``sat32`` of step 2c or 2d
+limits its argument, that is when the exact value lies outside
+[-2^31, 2^31 - 1]. Only the ``n`` rows and ``n + 1`` columns of the CU's own
+system count, so rows 4 and 5, which the 4-parameter hardware also eliminates,
+never set the flag. The result's ``saturated`` bit is 1 when any solve of the CU
+saturated, the last solve included, whose update is zero. A fourth pass has no
+solve. The flag clears when a CU starts and at a core reset, and a ring reset
+leaves it unchanged. Mode decision can then keep the descriptor's vectors for a
+CU whose refinement came from a saturated solve.
+
 Column ``k`` is read only at step ``k``, so the order in which the columns of
 one step are computed is free. All rows of one step use the old values of row
 ``k``.
