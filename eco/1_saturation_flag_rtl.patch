@@ -1,3 +1,5 @@
+Release 1.1 RTL: the solver reports a limited entry, and the sequencer keeps the saturated flag for result bit 127
+
 diff -ru a/rtl/ame_sequencer.sv b/rtl/ame_sequencer.sv
 --- a/rtl/ame_sequencer.sv	2026-12-23 02:30:56.661555070 +0000
 +++ b/rtl/ame_sequencer.sv	2026-12-23 02:31:02.599815677 +0000
@@ -47,7 +49,7 @@ diff -ru a/rtl/ame_sequencer.sv b/rtl/ame_sequencer.sv
  
 diff -ru a/rtl/ame_solver.sv b/rtl/ame_solver.sv
 --- a/rtl/ame_solver.sv	2026-12-23 02:30:56.661599974 +0000
-+++ b/rtl/ame_solver.sv	2026-12-23 02:31:02.599632855 +0000
++++ b/rtl/ame_solver.sv	2026-12-23 03:42:34.806145577 +0000
 @@ -14,6 +14,7 @@
      input  logic [1079:0] sums,
  
@@ -69,9 +71,9 @@ diff -ru a/rtl/ame_solver.sv b/rtl/ame_solver.sv
          sum_at = all_sums[40*index +: 40];
      endfunction
  
-+    // Tell whether a value lies outside the 32-bit signed range
-+    function automatic logic overflows(input logic [49:0] value);
-+        overflows = !(value[49:31] == {19{1'b0}} || value[49:31] == {19{1'b1}});
++    // Tell whether a value lies outside the 32-bit signed range, from its bits above bit 30
++    function automatic logic overflows(input logic [18:0] upper);
++        overflows = !(upper == {19{1'b0}} || upper == {19{1'b1}});
 +    endfunction
 +
      // Limit a 32-bit signed value
@@ -95,7 +97,7 @@ diff -ru a/rtl/ame_solver.sv b/rtl/ame_solver.sv
 +        end
 +        saturation = scale2_valid && scale_overflow;
 +        for (int i = 0; i < ROWS; i++) begin
-+            if (eliminate2_valid && eliminate2_pivot != i[2:0] && (cu_model6 || i < 4) && overflows(eliminate2_shifted[i])) begin
++            if (eliminate2_valid && eliminate2_pivot != i[2:0] && (cu_model6 || i < 4) && overflows(eliminate2_shifted[i][49:31])) begin
 +                saturation = 1'b1;
 +            end
 +        end
