@@ -108,7 +108,7 @@ model-check:
 
 # Run every CI check and count the outcomes
 TEST_TARGETS = model-check signoff-function synth floorplan place check-floorplan test-floorplan-check \
-               early equivalence checks test-checks signoff-eco-function
+               early equivalence checks test-checks signoff-eco-function functional-eco-unit
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)
 

@@ -11,7 +11,8 @@ FUNCTIONAL_ECO_SYNTH_DIR = $(FUNCTIONAL_ECO_DIR)/synth
 FUNCTIONAL_ECO_NETLIST = $(FUNCTIONAL_ECO_SYNTH_DIR)/$(DESIGN_NAME).v
 FUNCTIONAL_ECO_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
 FUNCTIONAL_ECO_FILES = $(addprefix $(FUNCTIONAL_ECO_SOURCE)/,$(DESIGN_FILES))
-FUNCTIONAL_ECO_COPIED = $(DESIGN_FILES) $(shell find tb model -type f -not -name '*.pyc' | sort) tests/cases/README.rst design.json
+FUNCTIONAL_ECO_COPIED = $(DESIGN_FILES) $(shell find tb model tests/unit/back -type f -not -name '*.pyc' | sort) \
+                        tests/cases/README.rst design.json tools/tools.mk
 
 .PHONY: functional-eco-source functional-eco-synth
 
@@ -23,7 +24,10 @@ $(call stage_stamp,functional_eco_source,,$(FUNCTIONAL_ECO_COPIED) $(FUNCTIONAL_
 $(FUNCTIONAL_ECO_DESIGN): $(call stamp,functional_eco_source)
 	rm -rf $(FUNCTIONAL_ECO_SOURCE) && mkdir -p $(FUNCTIONAL_ECO_SOURCE)
 	cp -r rtl tb model design.json $(FUNCTIONAL_ECO_SOURCE)/
-	mkdir -p $(FUNCTIONAL_ECO_SOURCE)/tests/cases && cp tests/cases/README.rst $(FUNCTIONAL_ECO_SOURCE)/tests/cases/
+	mkdir -p $(FUNCTIONAL_ECO_SOURCE)/tests/cases $(FUNCTIONAL_ECO_SOURCE)/tests/unit $(FUNCTIONAL_ECO_SOURCE)/tools
+	cp tests/cases/README.rst $(FUNCTIONAL_ECO_SOURCE)/tests/cases/
+	cp -r tests/unit/back $(FUNCTIONAL_ECO_SOURCE)/tests/unit/
+	cp tools/tools.mk $(FUNCTIONAL_ECO_SOURCE)/tools/
 	@for patch in $(FUNCTIONAL_ECO_PATCHES); do \
 	  echo "functional-eco: applying $$patch"; \
 	  patch -s -p1 -d $(FUNCTIONAL_ECO_SOURCE) < $$patch || exit 1; \
@@ -120,3 +124,21 @@ checks-functional-eco: $(FUNCTIONAL_ECO_NETLIST)
 SIGNOFF_ECO_FUNCTION_OUT = $(BUILD)/signoff_eco_function
 signoff-eco-function: $(FUNCTIONAL_ECO_DESIGN)
 	signoff run $(FUNCTIONAL_ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_ECO_FUNCTION_OUT)
+
+# Run the solver's unit tests on the patched copy
+# They check the solver's saturation output against the unit cases, where scaling also saturates.
+FUNCTIONAL_ECO_UNIT_TARGETS ?= solver solver-bad solver-mutant-row4 solver-mutant-scale
+.PHONY: functional-eco-unit
+functional-eco-unit: $(FUNCTIONAL_ECO_DESIGN)
+	$(MAKE) -C $(FUNCTIONAL_ECO_SOURCE)/tests/unit/back $(FUNCTIONAL_ECO_UNIT_TARGETS) \
+	  BUILD_DIR=$(abspath $(FUNCTIONAL_ECO_DIR))/unit
+
+# Draw the ECO's new cells on the die
+FUNCTIONAL_ECO_PICTURE = $(FUNCTIONAL_ECO_FINAL_DIR)/$(DESIGN_NAME)_eco_cells.png
+.PHONY: functional-eco-picture
+functional-eco-picture: $(FUNCTIONAL_ECO_PICTURE)
+
+$(FUNCTIONAL_ECO_PICTURE): $(FUNCTIONAL_ECO_FINAL_GDS) flow/functional_eco_picture.py
+	python3 flow/functional_eco_picture.py $(FUNCTIONAL_ECO_FINAL_DEF) $(FUNCTIONAL_ECO_LAYOUT_DIR)/added.txt $@ \
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) > $(FUNCTIONAL_ECO_FINAL_DIR)/picture.log 2>&1 || (tail -5 $(FUNCTIONAL_ECO_FINAL_DIR)/picture.log; exit 1)
+	@grep -h "^eco_picture" $(FUNCTIONAL_ECO_FINAL_DIR)/picture.log
