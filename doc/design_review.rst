@@ -7,7 +7,10 @@ a failing case, worked through to its effect, its severity, the fix that is
 now in the specification or the design, and the test or run that covers it.
 R1 to R11 are the findings on the plan. C1 to C4 are the cases of a second
 reading of the plan. S1 to S4 are faults found in the first draft of the
-specification's arithmetic and fetch.
+specification's arithmetic and fetch. E1 to E4 are the findings on the change
+plan of release 1.1 (result bit 127 flags a saturated solve, made as a
+functional ECO on the layout of release 1.0), whose tests and runs are those of
+the patched copy that the ECO builds (``eco/``).
 
 Bench runs are named by their plusargs (``test=...``) and are listed in the
 test plan (Top-level testbench).
@@ -116,3 +119,23 @@ test plan (Top-level testbench).
      - medium
      - The fetch reads aligned row pairs and clamps the pair index, so each cycle reads each macro once.
      - ``test=edges``, and the front-end unit test of vectors that clamp on every edge.
+   * - E1
+     - A new flop joined to the nearest clock leaf lands on the solver's or the drain's gated clock. That gate is closed in the cycle that starts a CU, so the flag of a saturating CU is not cleared and the next CU also reports 1.
+     - high
+     - The flag register lives in the sequencer on the ungated clock. The ECO joins each new flop to the nearest leaf of the branch that the ECO's synthesized netlist gives it (the same port or clock-gate output), and reports the branch of the leaf it chose.
+     - ``test=cases`` with ``saturation_mix``, whose flags run 1, 0, 1, 1, 0, 0, 1, 0, 1, 1, 0, 1, 0 from CU to CU, on the RTL and, in sign-off's gate-level simulation, on the ECO's netlists; sign-off's equivalence (clocks) on the ECO's final netlist. A flag flop on the solver's or the drain's gated clock fails ``test=cases``, ``test=backpressure`` and ``test=reset``.
+   * - E2
+     - Every saturating case saturates in pass 1 only, so a flag that records pass 1 only, or drops the last solve, passes every test.
+     - medium
+     - ``saturation_mix`` adds CUs that saturate only in pass 2 or only in pass 3, 4-parameter ones among them. The case generator checks the passes of each CU's saturations, and their kind, against the model's trace and fails on a mismatch. No CU was found that saturates in a solve with a zero update, or in scaling: a search reached 2^27.9 and 2^25.5 against the limit of 2^31, and bounds of about 2^30.5 hold for both (``tests/cases/README.rst`` in the patched copy), so the last solve of a saturating CU is pass 3 of a four-pass CU.
+     - ``test=cases`` and ``test=backpressure`` with ``saturation_mix``. A flag that records pass 1 only, or drops the pass-3 solve, fails both. Scale saturation is tested in the solver's unit bench (``make functional-eco-unit``). A zero-update saturating solve is not tested.
+   * - E3
+     - The reset run streams no saturating CU, so a flag that has no reset and is cleared only when the result is written passes it.
+     - medium
+     - The flag is reset by the core reset and cleared at each CU's start. The reset run resets the core one pass into a saturating CU and requires 0 from the next, plain CU, sent in the first cycle after the release, and resets the ring alone at the same point and requires the flag unchanged.
+     - ``test=reset``. A flag cleared only at the result write, with no core reset, fails it.
+   * - E4
+     - ``result_data[127]`` has no constant driver to remove. Synthesis keeps every register, so ``u_sequencer.result_word[127]`` and ``u_east_port.result_data[127]`` are flops, and the gate that really goes is not named.
+     - medium
+     - The changed register is ``result_word[127]``. Its input logic is replaced from the ECO's synthesized netlist, and the one gate that held it at 0 (``_199420_``) is removed by name and listed under the frozen table's ``except``.
+     - The ECO configuration's ``frozen`` and ``equiv`` checks.

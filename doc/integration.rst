@@ -12,10 +12,15 @@ specification (Azurite-AME specification).
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/`` from the final
-layout that ``make final`` leaves in ``build/final/``. Run it after ``make
-signoff``, because it delivers sign-off's parasitics and checks the plain SDC
-against sign-off's figures. The files of run 17, the release run, are listed
+``make views`` writes the hand-off views of release 1.1 into ``build/views/``.
+They come from the final layout of the functional ECO
+(``build/functional_eco/final/``), which adds the result's ``saturated`` flag
+to the signed-off layout of release 1.0 without moving any of its cells. ``make
+views RELEASE=1.0`` writes those of release 1.0 from ``build/final/`` instead.
+Both releases have the same ports, pins, outline, modes and constraints, so
+this guide holds for both, and the figures below name the run they come from.
+Run ``make views`` after ``make signoff``, because it delivers sign-off's
+parasitics and checks the plain SDC against sign-off's figures. The files of run 17, the release run, are listed
 with their sizes in its record in ``runs/``.
 
 =========================== =========================================================
@@ -32,6 +37,7 @@ File                        Contents
 ``sdc/azurite_ame_*.sdc``   plain SDC of the modes ``func``, ``mbist`` and ``shift``
 ``constraints/``            the project's own SDC of the three modes and capture
 ``results/``                BIST and scan simulation results of the final netlist
+``release.txt``             the release, the layout and sign-off run, and the commit of the views
 =========================== =========================================================
 
 The Liberty views model mode ``func`` alone, with ``test_mode`` and

@@ -153,6 +153,15 @@ reports each result sent with ``result_sent``, which ``CU_COUNT`` counts. The
 drain reads the prediction store through ``drain_request``, ``drain_grant``,
 ``drain_available``, ``drain_data_valid`` and ``drain_data``.
 
+In release 1.1 the solver also raises ``saturation`` in each cycle in which its
+scale or elimination stage limits an entry of the CU's own system. The
+sequencer holds a ``cu_saturated`` flag on the ungated clock, clears it at each
+CU start and at a core reset, sets it on ``saturation`` and copies it into bit
+127 of the result word when the CU finishes. The solver's clock gate is closed
+in the cycle that starts a CU, which is why the flag is not kept in the solver.
+Its path from the solver's stage registers has 131 ps of setup slack at SS in
+the first layout of the ECO (run 18), so it needs no stage of its own.
+
 Prediction store
 ----------------
 

@@ -61,11 +61,21 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(SDC_SIGNOFF_OUT)/parasitics/%.spef
 
 .PHONY: views check-views test-check-views check-sdc $(SDC_CHECKS) test-check-sdc signoff signoff-main signoff-mbist checks-final
 
-views: $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_COPIES) $(VIEWS_CORNER_SPEF) $(VIEWS_SDC) $(VIEWS_PLAIN_SDC) check-views check-sdc
+views: $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_COPIES) $(VIEWS_CORNER_SPEF) $(VIEWS_SDC) $(VIEWS_PLAIN_SDC) $(VIEWS_DIR)/release.txt \
+       check-views check-sdc
 
 # Stamp the final layout, its netlist and parasitics, the constraints and the view script
 $(call stage_stamp,views,$(HANDOFF_STAGE),$(HANDOFF_GDS) $(SDC_FILES) flow/views.tcl,$(HANDOFF_DB) $(HANDOFF_NETLIST) $(HANDOFF_SPEF))
 VIEWS_STAMP = $(call stamp,views)
+
+# Name the release and the layout that the views come from
+$(VIEWS_DIR)/release.txt: $(VIEWS_STAMP)
+	@mkdir -p $(VIEWS_DIR)
+	@{ echo "$(DESIGN_NAME) release $(RELEASE)"; \
+	   echo "layout $(HANDOFF_GDS), sha256 $$(sha256sum $(HANDOFF_GDS) | cut -c1-16)"; \
+	   echo "sign-off $(HANDOFF_SIGNOFF_OUT)"; \
+	   echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; } > $@
+	@cat $@
 
 # Copy the layout, netlist and parasitics
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_STAMP)
