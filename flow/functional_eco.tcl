@@ -365,6 +365,24 @@ foreach entry $new_flops {
     [expr {double($best_distance) / $dbu}]]
 }
 
+# Make room in the rows
+# Fill and decap cells are taken out and every start cell is locked, so that repairs and legalization move only
+# new cells. Each fill cell that no new cell covers goes back later under its own name and place, so that only
+# the covered ones are removed.
+set fill_cells {}
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    lappend fill_cells [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
+    odb::dbInst_destroy $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {[info exists start_master([$inst getName])]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 # Time the new paths on sign-off's parasitics of release 1.0
 # Nets that those parasitics lack, the new ones and those whose pins changed, are estimated from placement.
 estimate_parasitics -placement
@@ -404,26 +422,44 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 report_checks -path_delay min -scenes fast -through [new_pins] -group_path_count 10 -fields {slew cap fanout} > $report_dir/new_hold_repaired.rpt
+
+# Repair slew, capacitance and fanout around the new cells
+# Every start cell is marked do-not-touch, so that the repair sizes and buffers only the new logic.
+proc electrical_violations {report} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set channel [open $report]
+  set count [llength [regexp -all -inline {\(VIOLATED\)} [read $channel]]]
+  close $channel
+  return $count
+}
+set electrical [electrical_violations $report_dir/new_electrical.rpt]
+puts "functional_eco: $electrical slew, capacitance and fanout violations before repair"
+if {$electrical > 0} {
+  foreach inst [$block getInsts] {
+    if {[info exists start_master([$inst getName])]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  repair_design
+  foreach inst [$block getInsts] {
+    if {[info exists start_master([$inst getName])]} {
+      $inst setDoNotTouch 0
+    } elseif {[lsearch -exact $added $inst] < 0} {
+      lappend added $inst
+      puts "functional_eco: repair added [$inst getName] ([[$inst getMaster] getName])"
+    }
+  }
+  set electrical [electrical_violations $report_dir/new_electrical_repaired.rpt]
+  puts "functional_eco: $electrical slew, capacitance and fanout violations after repair"
+  if {$electrical > 0} {
+    error "functional_eco: the new nets still break a slew, capacitance or fanout limit"
+  }
+}
 report_checks -path_delay min_max -scenes {shift_slow shift_fast mbist_slow mbist_fast} -through [new_pins] -group_path_count 5 \
   -format end > $report_dir/new_test_modes.rpt
 report_stage functional_eco_placed
 
-# Make room in the rows
-# Fill and decap cells are taken out, every start cell is locked, the new cells are legalized, and each fill
-# cell that no new cell covers goes back under its own name, so that only the covered ones are removed.
-set fill_cells {}
-foreach inst [$block getInsts] {
-  if {[string match FILLER_* [$inst getName]]} {
-    lappend fill_cells [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
-      [$inst getPlacementStatus]]
-    odb::dbInst_destroy $inst
-  }
-}
-foreach inst [$block getInsts] {
-  if {[info exists start_master([$inst getName])]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+# Legalize the new cells between the locked start cells
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]

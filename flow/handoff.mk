@@ -73,7 +73,7 @@ $(VIEWS_DIR)/release.txt: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
 	@{ echo "$(DESIGN_NAME) release $(RELEASE)"; \
 	   echo "layout $(HANDOFF_GDS), sha256 $$(sha256sum $(HANDOFF_GDS) | cut -c1-16)"; \
-	   echo "sign-off $(HANDOFF_SIGNOFF_OUT)"; \
+	   echo "sign-off $(SDC_SIGNOFF_OUT)"; \
 	   echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; } > $@
 	@cat $@
 

@@ -21,10 +21,11 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_199420_", "u_sequencer.cu_saturated$_DFFE_PP_"]
 reason = "_199420_ (AND2x2) held result_word[127] at its constant in release 1.0 and is removed with that logic; u_sequencer.cu_saturated is the new flag register, on a leaf of the ungated clock"
 
-# Bounds of the ECO, derived in the run record of release 1.1
-# Cells added: the 194 cells of the new cones, the flag register and at most five hold buffers. Cells removed:
-# the one gate of the old input logic. Nets rerouted: the first run of the ECO rerouted 699, and the bound
-# leaves 10% for the router's choice of neighbours.
+# Bounds of the ECO, derived in run 18
+# Cells added: the 194 cells of the new cones, the flag register and at most five repair buffers. Cells
+# removed: the one gate of the old input logic. Nets rerouted: the 354 nets that the ECO touches and the
+# neighbours that the router moves with them, 699 and 723 in the two layouts of run 18, with 6% over the
+# larger for the router's choice of neighbours.
 [[goal]]
 figure = "cells_added"
 max = 200
