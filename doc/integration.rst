@@ -65,21 +65,22 @@ your timing tool reads it with no other file. Times are in ps and loads in
 fF. ``make views`` reads each one into a fresh timing session with only the
 final netlist, the sign-off SPEF of the corner and the kit's and the macros'
 Liberty, and fails if its worst setup or hold at SS or FF lies more than 5 ps
-from sign-off's figure for that mode and corner. In run 17:
+from sign-off's figure for that mode and corner. For release 1.1, on run 19's
+layout against run 19's sign-off of the ECO configuration:
 
 =========== ========== ============ ========== ============
 Mode        Setup SS   Setup SS     Hold FF    Hold FF
             plain SDC  sign-off     plain SDC  sign-off
 =========== ========== ============ ========== ============
-``func``    +24.5 ps   +24.5 ps     +12.2 ps   +11.8 ps
-``mbist``   +24.5 ps   +24.5 ps     +12.2 ps   +11.8 ps
-``shift``   +157.9 ps  +158.3 ps    +12.2 ps   +11.8 ps
+``func``    +24.5 ps   +24.5 ps     +12.2 ps   +11.9 ps
+``mbist``   +24.5 ps   +24.5 ps     +12.2 ps   +11.9 ps
+``shift``   +152.8 ps  +154.5 ps    +12.2 ps   +11.9 ps
 =========== ========== ============ ========== ============
 
 The check also compares setup at FF and hold at SS, which the table leaves
-out. The largest difference of all is in ``shift`` hold at SS, +30.4 ps with
-the plain SDC against sign-off's +27.0 ps. It is within the tolerance, and
-its cause was not traced.
+out. The largest difference of all is in ``shift`` hold at SS, +30.6 ps with
+the plain SDC against sign-off's +26.8 ps (+30.4 against +27.0 ps for release
+1.0 in run 17). It is within the tolerance, and its cause was not traced.
 
 Use the sign-off SPEF files for your own timing. The flow's extraction in
 ``azurite_ame.spef`` holds 184.3 pF of net capacitance in run 17, against
@@ -97,8 +98,9 @@ The timing views leave out exceptions that end on a clock (the ring crossing
 bounds), since the model has no paths inside the block. Every arc of the views
 starts or ends at a port.
 
-Figures of the views that ``make views`` wrote in run 17, with the mean clock
-arrival at the registers from run 17's sign-off:
+Figures of the views that ``make views`` wrote in run 17 for release 1.0,
+with the mean clock arrival at the registers from run 17's sign-off. Release
+1.1's views of run 19's layout give the same figures within 0.1 ps:
 
 =================================================== ============== ==============
 Figure                                              Slow (SS)      Fast (FF)
@@ -173,11 +175,14 @@ Timing exceptions
 The constraints hold two kinds of exception besides the case analysis of
 each mode (``test_mode``, ``scan_en`` and the BIST select buffer's output,
 held at the values in Modes). ``make exception-report`` counts, on the final
-database, the endpoints that each one covers. Run 17's figures are in the
-table, 831 endpoints over the three modes. Each of them lies under two
-exceptions, the bound and the cut hold check, and sign-off's
-``excepted_endpoints`` of 1,662 in run 17 is twice 831. The sign-off command
-does not list its endpoints, so the two counts were not matched one by one.
+database, the endpoints that each one covers. The table gives them for the
+layout of release 1.1 (run 19's), 832 endpoints over the three modes, one
+more than release 1.0's 831 of run 17: the ``saturated`` flag register, which
+the core reset reaches through the bypass in ``shift``. Each endpoint lies
+under two exceptions, the bound and the cut hold check, and sign-off's
+``excepted_endpoints`` of 1,664 is twice 832 (1,662 in run 17). The sign-off
+command does not list its endpoints, so the two counts were not matched one by
+one.
 
 ================================== ============ ========= =================================================
 Exception                          Modes        Endpoints Reason
@@ -195,7 +200,7 @@ Exception                          Modes        Endpoints Reason
                                                           and one scan input behind chain 3's lockup latch.
 ``rst_n``: at most 1 ns, no hold   func, mbist  2 each    The first stage of the core reset synchronizer
 check                                                     and its bypass gate.
-                                   shift        644       The same, and every register that the core reset
+                                   shift        645       The same, and every register that the core reset
                                                           reaches through the bypass, since ``test_mode``
                                                           is 1.
 ``ring_rst_n``: at most 1 ns, no   func, mbist  2 each    The first stage of the ring reset synchronizer
@@ -257,12 +262,15 @@ to the straps adds to the block's own, so the chip's budget for each rail is
 shared between the two levels. The block uses the share in the table below,
 and your grid must hold the rest.
 
-=========== ======== ========== ======== ===============================================
+=========== ======== ========== ======== =====================================================
 Mode        Power    Drop VDD   Drop VSS Run
-=========== ======== ========== ======== ===============================================
-``func``    228.2 mW 1.89%      1.85%    run 17, workload ``test=workload``
-``mbist``   207.6 mW 1.87%      1.86%    run 17's ``mbist`` part, workload ``+test=mbist``
-=========== ======== ========== ======== ===============================================
+=========== ======== ========== ======== =====================================================
+``func``    228.2 mW 1.89%      1.85%    run 19, release 1.1, workload ``test=workload``
+``mbist``   207.8 mW 1.87%      1.86%    run 19's ``mbist`` part of release 1.1, ``+test=mbist``
+=========== ======== ========== ======== =====================================================
+
+Release 1.0 gave 228.2 mW and 207.6 mW with the same drops within 0.01% in
+run 17 and again in run 19.
 
 Both runs are the sign-off command's power and IR checks, at the typical
 corner, on the final layout, with the testbench run given as the workload
@@ -308,9 +316,10 @@ Scan
 
 The block has 16 scan chains, each from ``scan_in[i]`` on the west edge to
 ``scan_out[i]`` on the east edge, shifted with ``scan_en`` and ``test_mode``
-high at up to 100 MHz on both clocks with one waveform. The chains of the final
-layout hold 1,112 or 1,113 flip-flops each (17,803 in all, from the chain
-check on run 17's final layout). The ASAP7 scan flip-flop has only an
+high at up to 100 MHz on both clocks with one waveform. The chains of release
+1.1's final layout hold 1,112 to 1,114 flip-flops each (17,804 in all, from
+the chain check of run 19). The ``saturated`` flag register joined chain 9,
+which release 1.0 ended with 1,113 (17,803 in all). The ASAP7 scan flip-flop has only an
 inverted output, so each flip-flop inverts the data that it passes on, and a
 chain returns its input inverted where it holds an odd number of inversions. One lockup latch sits where a
 chain passes from the ``ring_clk`` flip-flops to the ``clk`` flip-flops. The
@@ -321,17 +330,18 @@ the signed-off modes in the table above. ``constraints/capture.sdc`` sets
 ``test_mode`` 1, ``scan_en`` 0 and both clocks on one 10 ns waveform, times
 the ring crossing as synchronous and the reset pins as data, with setup and
 hold. ``make capture-timing`` times it on the final database at SS for setup
-and FF for hold. On run 17's final layout no path fails, so no flop needs
-masking:
+and FF for hold. On the final layout of release 1.1 (run 19's) no path fails,
+so no flop needs masking. The figures below are those of release 1.1, and
+release 1.0's (run 17) differ by at most 6.6 ps:
 
 =============================== ================ ===============
 Paths                           Setup at SS      Hold at FF
 =============================== ================ ===============
 All                             +4,708.7 ps      +14.4 ps
-``clk`` to ``ring_clk``         +6,644.4 ps      +27.0 ps
-``ring_clk`` to ``clk``         +4,820.7 ps      +26.6 ps
-From ``rst_n``                  +6,344.3 ps      +26.2 ps
-From ``ring_rst_n``             +6,663.5 ps      +94.3 ps
+``clk`` to ``ring_clk``         +6,637.8 ps      +26.9 ps
+``ring_clk`` to ``clk``         +4,820.8 ps      +26.6 ps
+From ``rst_n``                  +6,337.8 ps      +26.1 ps
+From ``ring_rst_n``             +6,663.4 ps      +94.3 ps
 =============================== ================ ===============
 
 The worst hold path ends at the scan input of a data flop in one reference

@@ -29,6 +29,7 @@ Run   Stage reached       WNS          TNS        Hold       Overflow  DRC      
 16    bench checks        n/a          n/a        n/a        n/a       n/a        n/a     n/a
 17    release 1.0         +24.5 ps     0          +11.8 ps   0         0          150,691 59,750
 18    functional ECO      +24.5 ps     0          +12.2 ps   0         0          150,887 59,750
+19    release 1.1         +24.5 ps     0          +11.9 ps   0         0          150,887 59,750
 ===== =================== ============ ========== ========== ========= ========== ======= ==========
 
 Areas include the 19,663 um2 of macros. DRC counts the router's own violations
@@ -40,7 +41,9 @@ final report. Run 15 rebuilt run 13's layout on a new machine and judged
 further DRC and mutant draws on it without timing it, and run 16 changed
 only the bench. Run 18's figures are the sign-off of its first layout, the
 ECO of release 1.1 on run 17's layout (cells counted as in the rows above,
-with the ECO's 197 cells added and one removed).
+with the ECO's 197 cells added and one removed). Run 19 signed off both
+releases, release 1.0 as in run 17 and release 1.1 on the ECO's second layout
+of run 18, whose figures the row gives.
 
 The records are, in order: first synthesis and the lane count, first
 placement and the threshold mix, RTL path fixes at placement, and timing
@@ -51,13 +54,14 @@ repair in a ``make signoff`` that was cut off, the first whole ``make
 signoff`` to pass, the same at the release bars, the wider hold margin whose
 power check missed its workload, its release sign-off, the second draws
 of DRC windows and mutants, the bench checks for the survivors of those
-draws, the release run of release 1.0, and the functional ECO of release
-1.1 on that layout.
+draws, the release run of release 1.0, the functional ECO of release
+1.1 on that layout, and the release run of release 1.1.
 
 ``runs/signoff.csv`` holds the main figures of run 11, written by the sign-off
 command, and later whole runs are held to it: runs 12, 14 and 17 were within
 2% of every figure. Its rows named ``azurite_ame_eco`` hold the ECO
-configuration's figures, written in run 18 from its first layout.
+configuration's figures, written in run 18 from its first layout, and run 19
+was within 2% of both sets.
 
 RTL freeze
 ----------
