@@ -215,3 +215,24 @@ signoff:
 	  echo "$$part exit $$?" >> $(SIGNOFF_SUMMARY); \
 	done
 	@python3 flow/signoff_summary.py --parts $(SIGNOFF_SUMMARY) $(addprefix --report ,$(SIGNOFF_REPORTS))
+
+# Time scan capture on the final database of the release
+# Capture is not a sign-off mode. Its constraints time the ring crossing as synchronous and the reset pins as data.
+CAPTURE_DIR = $(BUILD)/capture
+.PHONY: capture-timing
+capture-timing: $(HANDOFF_GDS)
+	@mkdir -p $(CAPTURE_DIR)
+	@echo "capture: $(HANDOFF_DB)"
+	$(call run_layout,$(CAPTURE_DIR)/capture.log,flow/capture_timing.tcl,CAPTURE_DIR=$(CAPTURE_DIR) CAPTURE_DB=$(HANDOFF_DB) CAPTURE_SPEF=$(HANDOFF_SPEF))
+	@grep -h "^capture" $(CAPTURE_DIR)/capture.log
+
+# Count the endpoints that each exception covers, mode by mode, on the final database of the release
+EXCEPTION_DIR = $(BUILD)/exceptions
+EXCEPTION_MODES = func mbist shift
+.PHONY: exception-report $(addprefix exception-report-,$(EXCEPTION_MODES))
+exception-report: $(addprefix exception-report-,$(EXCEPTION_MODES))
+
+$(addprefix exception-report-,$(EXCEPTION_MODES)): exception-report-%: $(HANDOFF_GDS)
+	@mkdir -p $(EXCEPTION_DIR)
+	$(call run_layout,$(EXCEPTION_DIR)/$*.log,flow/exception_report.tcl,EXCEPTION_MODE=$* EXCEPTION_REPORT=$(EXCEPTION_DIR)/$*.rpt EXCEPTION_DB=$(HANDOFF_DB) EXCEPTION_SPEF=$(HANDOFF_SPEF))
+	@grep -h "^exceptions:" $(EXCEPTION_DIR)/$*.log

@@ -133,24 +133,3 @@ test-floorplan-picture: $(PLACE_DB)
 	  grep -h "^floorplan: error" $(FLOORPLAN_PICTURE_TESTS)/$$case.log || { tail -5 $(FLOORPLAN_PICTURE_TESTS)/$$case.log; exit 1; }; \
 	done
 	@echo "floorplan picture: all bad inputs fail"
-
-# Time scan capture on the final database
-# Capture is not a sign-off mode. Its constraints time the ring crossing as synchronous and the reset pins as data.
-CAPTURE_DIR = $(BUILD)/capture
-.PHONY: capture-timing
-capture-timing: $(FINAL_GDS)
-	@mkdir -p $(CAPTURE_DIR)
-	@echo "capture: $(FINAL_DB)"
-	$(call run_layout,$(CAPTURE_DIR)/capture.log,flow/capture_timing.tcl,CAPTURE_DIR=$(CAPTURE_DIR) CAPTURE_DB=$(FINAL_DB) CAPTURE_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef)
-	@grep -h "^capture" $(CAPTURE_DIR)/capture.log
-
-# Count the endpoints that each exception covers, mode by mode
-EXCEPTION_DIR = $(BUILD)/exceptions
-EXCEPTION_MODES = func mbist shift
-.PHONY: exception-report $(addprefix exception-report-,$(EXCEPTION_MODES))
-exception-report: $(addprefix exception-report-,$(EXCEPTION_MODES))
-
-$(addprefix exception-report-,$(EXCEPTION_MODES)): exception-report-%: $(FINAL_GDS)
-	@mkdir -p $(EXCEPTION_DIR)
-	$(call run_layout,$(EXCEPTION_DIR)/$*.log,flow/exception_report.tcl,EXCEPTION_MODE=$* EXCEPTION_REPORT=$(EXCEPTION_DIR)/$*.rpt EXCEPTION_DB=$(FINAL_DB) EXCEPTION_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef)
-	@grep -h "^exceptions:" $(EXCEPTION_DIR)/$*.log
