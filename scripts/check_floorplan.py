@@ -5,7 +5,8 @@ import argparse
 import re
 import sys
 
-UTILIZATION = 52.0
+# The starting utilization is the layout's own setting, CORE_UTILIZATION: 52% for releases 1.0 and 1.1, and the
+# figure of the variant's settings for a variant
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
@@ -75,14 +76,25 @@ def read_def(path):
     return design
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Read make settings from the files in order, so that a later file replaces an earlier one's values"""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
     return settings
+
+
+def numbers(text, count):
+    """Read count numbers from a setting, or None"""
+    try:
+        values = [float(word) for word in (text or "").split()]
+    except ValueError:
+        return None
+    return values if len(values) == count else None
 
 
 def box(component, sizes):
@@ -113,7 +125,7 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description="Check the placed floorplan against the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True, help="settings files, the variant's last")
     parser.add_argument("--cell-area", required=True, help="cell area of the synthesized netlist")
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
@@ -134,8 +146,19 @@ def main():
     cells = [c for c in design["components"] if not classes.get(c["master"], "").startswith("BLOCK")]
 
     # Check settings
-    check.result("setting utilization", float(settings.get("CORE_UTILIZATION", 0)) == UTILIZATION,
-                 f"CORE_UTILIZATION = {settings.get('CORE_UTILIZATION')}")
+    target = numbers(settings.get("CORE_UTILIZATION"), 1)
+    check.result("setting utilization", target is not None and 0 < target[0] < 100,
+                 f"CORE_UTILIZATION = {settings.get('CORE_UTILIZATION')} from {' then '.join(arguments.config)}")
+    utilization_target = target[0] if target else float("nan")
+    die_setting = numbers(settings.get("DIE_AREA"), 4)
+    core_setting = numbers(settings.get("CORE_AREA"), 4)
+    die = design["die"]
+    check.result("setting outline", die_setting is not None and core_setting is not None
+                 and all(abs(a - b) < EPSILON for a, b in zip(die_setting, die))
+                 and all(abs(a - b) < EPSILON for a, b in zip(core_setting, core)),
+                 f"DIE_AREA = {settings.get('DIE_AREA')}, CORE_AREA = {settings.get('CORE_AREA')}; "
+                 f"layout die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um ({(die[2] - die[0]) * (die[3] - die[1]):.0f} um2), "
+                 f"core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}, {round(core_height / 0.27)} rows")
     check.result("setting aspect", abs(float(settings.get("CORE_ASPECT_RATIO", 0)) - 1 / ASPECT) < 1e-6,
                  f"CORE_ASPECT_RATIO = {settings.get('CORE_ASPECT_RATIO')} (height over width)")
     halo = [float(value) for value in settings.get("MACRO_PLACE_HALO", "0 0").split()]
@@ -152,8 +175,8 @@ def main():
         cell_area = float(words[words.index("area_um2") + 1])
     macro_area = sum(sizes[m["master"]][0] * sizes[m["master"]][1] for m in macros)
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
-    check.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.2f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, core {core_width:.2f} x {core_height:.2f} um)")
+    check.result("utilization", abs(utilization - utilization_target) <= UTILIZATION_TOLERANCE,
+                 f"{utilization:.2f}% against {utilization_target:g}% within {UTILIZATION_TOLERANCE:g} point ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, core {core_width:.2f} x {core_height:.2f} um)")
     aspect = core_width / core_height
     check.result("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"{aspect:.3f}:1")
     check.result("long side east-west", core_width > core_height, f"width {core_width:.2f} um, height {core_height:.2f} um")

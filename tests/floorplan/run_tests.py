@@ -11,8 +11,8 @@ from pathlib import Path
 CHECK = Path(__file__).resolve().parents[2] / "scripts" / "check_floorplan.py"
 
 
-def run_check(def_path, arguments):
-    command = [sys.executable, str(CHECK), "--def", str(def_path), "--config", arguments.config,
+def run_check(def_path, arguments, settings=()):
+    command = [sys.executable, str(CHECK), "--def", str(def_path), "--config", *arguments.config, *settings,
                "--cell-area", arguments.cell_area, "--lef", *arguments.lef]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout
@@ -31,7 +31,9 @@ def move_macro(text, store, dx, dy, orientation=None):
 def main():
     parser = argparse.ArgumentParser(description="Run the floorplan check on the placed design and on damaged copies.")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True)
+    parser.add_argument("--wrong-utilization", type=float, required=True,
+                        help="a starting utilization that the layout must fail, the other releases' figure")
     parser.add_argument("--cell-area", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
@@ -44,18 +46,30 @@ def main():
     ]
     passed = 0
     failed = 0
+
+    def judge(name, status, output, expected):
+        nonlocal passed, failed
+        if status != 0 and expected in output:
+            print(f"  caught: {expected}")
+            passed += 1
+        else:
+            print(f"  missed: expected '{expected}', check exited {status}")
+            failed += 1
+
     with tempfile.TemporaryDirectory() as folder:
         for name, damage, expected in cases:
             print(f"test {name}")
             path = Path(folder) / "damaged.def"
             path.write_text(damage(text))
             status, output = run_check(path, arguments)
-            if status != 0 and expected in output:
-                print(f"  caught: {expected}")
-                passed += 1
-            else:
-                print(f"  missed: expected '{expected}', check exited {status}")
-                failed += 1
+            judge(name, status, output, expected)
+
+        # The undamaged layout against the starting utilization of the other releases
+        print(f"test starting utilization of {arguments.wrong_utilization:g}%")
+        wrong = Path(folder) / "wrong_utilization.mk"
+        wrong.write_text(f"export CORE_UTILIZATION = {arguments.wrong_utilization:g}\n")
+        status, output = run_check(arguments.def_path, arguments, [str(wrong)])
+        judge("wrong utilization", status, output, "FAIL utilization")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
