@@ -1,16 +1,47 @@
 # Azurite-AME build
 
 include flow/config.mk
+
+# Layout variant
+# Releases 1.0 and 1.1 have none. Release 2.0 is the variant compact: the netlist of release 1.1's patched source
+# in a smaller outline, with the settings of flow/compact.mk and a build folder of its own. make compact-TARGET
+# makes TARGET of the variant, and so does make TARGET RELEASE=2.0.
+ifeq ($(RELEASE),2.0)
+VARIANT = compact
+endif
+VARIANT ?=
+ifneq ($(VARIANT),)
+ifeq ($(wildcard flow/$(VARIANT).mk),)
+$(error VARIANT is empty or compact, not $(VARIANT))
+endif
+include flow/$(VARIANT).mk
+endif
 include tools/tools.mk
 
-BUILD ?= build
-DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BUILD_ROOT ?= build
+BUILD ?= $(BUILD_ROOT)$(if $(VARIANT),/$(VARIANT))
+ROOT_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Patched source of release 1.1 and its synthesized netlist (flow/functional_eco.mk makes them)
+FUNCTIONAL_ECO_DIR = $(BUILD_ROOT)/functional_eco
+FUNCTIONAL_ECO_SOURCE = $(FUNCTIONAL_ECO_DIR)/source
+FUNCTIONAL_ECO_DESIGN = $(FUNCTIONAL_ECO_SOURCE)/design.json
+FUNCTIONAL_ECO_SYNTH_DIR = $(FUNCTIONAL_ECO_DIR)/synth
+FUNCTIONAL_ECO_NETLIST = $(FUNCTIONAL_ECO_SYNTH_DIR)/$(DESIGN_NAME).v
+FUNCTIONAL_ECO_FILES = $(addprefix $(FUNCTIONAL_ECO_SOURCE)/,$(ROOT_DESIGN_FILES))
+
+# A variant lays out release 1.1's function, never the design description at the root
+ifeq ($(VARIANT),)
+DESIGN_FILES = $(ROOT_DESIGN_FILES)
+else
+DESIGN_FILES = $(FUNCTIONAL_ECO_FILES)
+endif
 SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)$(if $(VARIANT),_$(VARIANT)).toml
 
 include flow/stamps.mk
 
-SYNTH_DIR = $(BUILD)/synth
+SYNTH_DIR = $(if $(VARIANT),$(FUNCTIONAL_ECO_SYNTH_DIR),$(BUILD)/synth)
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -26,19 +57,26 @@ export SYNTH_HIERARCHY = 0
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth synth-units floorplan place early check-floorplan test-floorplan-check equivalence ci-flow clean
+.PHONY: synth synth-units floorplan place early check-floorplan check-floorplan-final test-floorplan-check equivalence ci-flow clean
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 
 # Synthesize
+# A variant takes the netlist of the patched source, which make functional-eco-synth gives.
+ifeq ($(VARIANT),)
 $(call stage_stamp,synth,,$(DESIGN_FILES) $(SDC_FILES) tools/synth.tcl)
 $(SYNTH_NETLIST): $(call stamp,synth)
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: $(words $(DESIGN_FILES)) files"
 	$(call run_synthesis,$(SYNTH_DIR))
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+else
+# The build of releases 1.0 and 1.1 makes it, or finds it up to date by its stamps.
+$(SYNTH_NETLIST): FORCE
+	@$(MAKE) --no-print-directory VARIANT= RELEASE=1.1 functional-eco-synth
+endif
 
 # Report cells and area per unit from a synthesis that keeps the units apart
 synth-units: $(DESIGN_FILES) $(SDC_FILES) tools/synth.tcl flow/unit_report.tcl
@@ -67,18 +105,29 @@ $(PLACE_DB): $(call stamp,place)
 	@grep -h "^place:" $(PLACE_DIR)/place.log
 
 # Check constraints and taps on the placed design
+# It writes a folder of its own, so that it leaves the whole sign-off's folder as it is.
 early: $(PLACE_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff_early
 
 # Hold the placed design to the floorplan targets
+# The settings are read from the files in order, the variant's last, so that its outline and starting utilization
+# replace those of releases 1.0 and 1.1.
+FLOORPLAN_SETTINGS = flow/config.mk $(if $(VARIANT),flow/$(VARIANT).mk)
+# A starting utilization that the layout must fail: release 2.0's for releases 1.0 and 1.1, and theirs for 2.0
+FLOORPLAN_WRONG_UTILIZATION = $(if $(VARIANT),52,62)
 check-floorplan: $(PLACE_DB)
-	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --config flow/config.mk --cell-area $(FLOORPLAN_DIR)/cell_area.rpt \
+	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --config $(FLOORPLAN_SETTINGS) --cell-area $(FLOORPLAN_DIR)/cell_area.rpt \
 	  --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 
-# Show the floorplan check failing on a moved macro
-test-floorplan-check: $(PLACE_DB)
-	python3 tests/floorplan/run_tests.py --def $(PLACE_DEF) --config flow/config.mk --cell-area $(FLOORPLAN_DIR)/cell_area.rpt \
+# Hold the final layout to the same targets
+check-floorplan-final: $(FINAL_GDS)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --config $(FLOORPLAN_SETTINGS) --cell-area $(FLOORPLAN_DIR)/cell_area.rpt \
 	  --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# Show the floorplan check failing on a moved macro and on a wrong starting utilization
+test-floorplan-check: $(PLACE_DB)
+	python3 tests/floorplan/run_tests.py --def $(PLACE_DEF) --config $(FLOORPLAN_SETTINGS) --cell-area $(FLOORPLAN_DIR)/cell_area.rpt \
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --wrong-utilization $(FLOORPLAN_WRONG_UTILIZATION)
 
 # Prove the placed netlist against the RTL
 equivalence: $(PLACE_DB)
@@ -88,12 +137,15 @@ equivalence: $(PLACE_DB)
 ci-flow: synth floorplan place check-floorplan test-floorplan-check early equivalence
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(BUILD)/views \
-	  $(STAMPS)
+	$(if $(VARIANT),rm -rf $(BUILD),rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(BUILD)/views \
+	  $(STAMPS))
 
 include flow/later.mk
 include checks.mk
+ifeq ($(VARIANT),)
 include flow/functional_eco.mk
+include flow/variants.mk
+endif
 include flow/handoff.mk
 include flow/results.mk
 
@@ -108,7 +160,9 @@ model-check:
 
 # Run every CI check and count the outcomes
 TEST_TARGETS = model-check signoff-function synth floorplan place check-floorplan test-floorplan-check \
-               early equivalence checks test-checks signoff-eco-function functional-eco-unit
+               early equivalence checks test-checks signoff-eco-function functional-eco-unit \
+               compact-place compact-check-floorplan compact-test-floorplan-check compact-early compact-equivalence \
+               test-compare-layouts
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)
 

@@ -3,15 +3,10 @@
 # The hold-repair stage of release 1.0 is called eco (flow/eco.tcl, build/eco). This file holds the functional
 # ECO on the final database of release 1.0, whose targets all start with functional-eco.
 
-FUNCTIONAL_ECO_DIR = $(BUILD)/functional_eco
+# The folders of the patched source and its netlist are named in the Makefile, which the layout variants share.
 FUNCTIONAL_ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-FUNCTIONAL_ECO_SOURCE = $(FUNCTIONAL_ECO_DIR)/source
-FUNCTIONAL_ECO_DESIGN = $(FUNCTIONAL_ECO_SOURCE)/design.json
-FUNCTIONAL_ECO_SYNTH_DIR = $(FUNCTIONAL_ECO_DIR)/synth
-FUNCTIONAL_ECO_NETLIST = $(FUNCTIONAL_ECO_SYNTH_DIR)/$(DESIGN_NAME).v
 FUNCTIONAL_ECO_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
-FUNCTIONAL_ECO_FILES = $(addprefix $(FUNCTIONAL_ECO_SOURCE)/,$(DESIGN_FILES))
-FUNCTIONAL_ECO_COPIED = $(DESIGN_FILES) $(shell find tb model tests/unit/back -type f -not -name '*.pyc' | sort) \
+FUNCTIONAL_ECO_COPIED = $(ROOT_DESIGN_FILES) $(shell find tb model tests/unit/back -type f -not -name '*.pyc' | sort) \
                         tests/cases/README.rst design.json tools/tools.mk
 
 .PHONY: functional-eco-source functional-eco-synth
@@ -51,13 +46,13 @@ FUNCTIONAL_ECO_DB = $(FUNCTIONAL_ECO_LAYOUT_DIR)/$(DESIGN_NAME).odb
 FUNCTIONAL_ECO_CHANGED = u_sequencer.result_word[127]$$_DFFE_PP_
 FUNCTIONAL_ECO_PREFIX = feco_
 # Sign-off's parasitics of release 1.0, which the repairs of the new paths read
-FUNCTIONAL_ECO_SPEF_SLOW = $(BUILD)/signoff/$(DESIGN_NAME)/parasitics/SS.spef
-FUNCTIONAL_ECO_SPEF_FAST = $(BUILD)/signoff/$(DESIGN_NAME)/parasitics/FF.spef
+FUNCTIONAL_ECO_SPEF_SLOW = $(BUILD_ROOT)/signoff/$(DESIGN_NAME)/parasitics/SS.spef
+FUNCTIONAL_ECO_SPEF_FAST = $(BUILD_ROOT)/signoff/$(DESIGN_NAME)/parasitics/FF.spef
 FUNCTIONAL_ECO_FINAL_DIR = $(FUNCTIONAL_ECO_DIR)/final
 FUNCTIONAL_ECO_FINAL_DB = $(FUNCTIONAL_ECO_FINAL_DIR)/$(DESIGN_NAME).odb
 FUNCTIONAL_ECO_FINAL_DEF = $(FUNCTIONAL_ECO_FINAL_DIR)/$(DESIGN_NAME).def
 FUNCTIONAL_ECO_FINAL_GDS = $(FUNCTIONAL_ECO_FINAL_DIR)/$(DESIGN_NAME).gds
-FUNCTIONAL_ECO_SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN_NAME)_eco
+FUNCTIONAL_ECO_SIGNOFF_OUT = $(BUILD_ROOT)/signoff/$(DESIGN_NAME)_eco
 FUNCTIONAL_ECO_FINAL_NETLIST = $(FUNCTIONAL_ECO_FINAL_DIR)/$(DESIGN_NAME).v
 FUNCTIONAL_ECO_FINAL_SPEF = $(FUNCTIONAL_ECO_FINAL_DIR)/$(DESIGN_NAME).spef
 FUNCTIONAL_ECO_ENV = FUNCTIONAL_ECO_LAYOUT_DIR=$(FUNCTIONAL_ECO_LAYOUT_DIR) FUNCTIONAL_ECO_START_DB=$(FINAL_DB) \

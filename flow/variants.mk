@@ -1,0 +1,57 @@
+# Azurite-AME compact variant
+
+# The variant lays out the netlist of release 1.1's patched source in its own build folder, $(BUILD)/compact, with
+# the settings of flow/compact.mk.
+
+COMPACT_CONFIG = signoff/$(DESIGN_NAME)_compact.toml
+COMPACT_SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN_NAME)_compact
+COMPACT_MBIST_OUT = $(BUILD)/signoff_compact_mbist
+
+.PHONY: signoff-compact signoff-compact-mbist checks-compact signoff-parasitics compare-layouts test-compare-layouts \
+        release-2.0
+
+# Make one target of the variant: make compact-place, compact-final, compact-checks-final and so on
+compact-%:
+	$(MAKE) --no-print-directory VARIANT=compact $*
+
+# Sign off the compact configuration, with power and drop in BIST as for releases 1.0 and 1.1
+signoff-compact: functional-eco-source
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-compact-mbist: functional-eco-source
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) -D power_mode=mbist -D power_workload="$(FUNCTIONAL_ECO_MBIST_WORKLOAD)" \
+	  --only power,ir --out $(COMPACT_MBIST_OUT)
+
+# Run the project's checks on the compact layout: floorplan, chains, scan shift, reset, SLVT, SRAM ports, BIST
+checks-compact:
+	$(MAKE) --no-print-directory -k VARIANT=compact checks-final check-floorplan-final handoff-results
+
+# Extract release 1.0's parasitics as its sign-off does, which the functional ECO of release 1.1 reads
+signoff-parasitics:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics
+
+# Compare the layouts of releases 1.0 and 1.1 with those of their release run, run 19, by SHA-256
+LAYOUT_DIGESTS = runs/r19_layouts.sha256
+compare-layouts: $(FINAL_GDS) $(FUNCTIONAL_ECO_FINAL_GDS)
+	python3 scripts/compare_layouts.py --digests $(LAYOUT_DIGESTS) --build $(BUILD)
+
+# Show the comparison failing on a changed DEF and on a missing GDS
+test-compare-layouts:
+	python3 scripts/compare_layouts.py --test
+
+# Release run of release 2.0
+# It rebuilds releases 1.0 and 1.1 and compares their layouts with run 19's, which keeps run 19's sign-off of them,
+# and signs off only the compact configuration. Each part runs whatever the earlier ones gave, so one run shows
+# every miss. make views RELEASE=2.0 follows as a step of its own.
+RELEASE_2_PARTS = final signoff-parasitics functional-eco-final compare-layouts compact-final signoff-compact \
+                  signoff-compact-mbist checks-compact
+RELEASE_2_SUMMARY = $(BUILD)/release_2.0_summary.txt
+RELEASE_2_REPORTS = $(COMPACT_SIGNOFF_OUT)/report.json $(COMPACT_MBIST_OUT)/report.json
+release-2.0:
+	@rm -f $(RELEASE_2_SUMMARY) $(RELEASE_2_REPORTS)
+	@for part in $(RELEASE_2_PARTS); do \
+	  echo "release-2.0: $$part"; \
+	  $(MAKE) --no-print-directory $$part; \
+	  echo "$$part exit $$?" >> $(RELEASE_2_SUMMARY); \
+	done
+	@python3 flow/signoff_summary.py --parts $(RELEASE_2_SUMMARY) $(addprefix --report ,$(RELEASE_2_REPORTS))
