@@ -124,6 +124,24 @@ check-floorplan-final: $(FINAL_GDS)
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --config $(FLOORPLAN_SETTINGS) --cell-area $(FLOORPLAN_DIR)/cell_area.rpt \
 	  --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 
+# Report cell density and wire density by floorplan region, with a map of the wire density
+# The colour scale tops out at the same density for every layout, so that their maps compare.
+REGION_SCALE = 95
+region_report = python3 flow/placement_report.py $(1) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --picture $(2) --scale $(REGION_SCALE) \
+  --title "$(DESIGN_NAME)$(if $(VARIANT), $(VARIANT)) $(3)" > $(basename $(2)).log 2>&1 || (tail -5 $(basename $(2)).log; exit 1); \
+  grep -h "^placement_report:" $(basename $(2)).log
+
+.PHONY: region-report region-report-final test-region-report
+region-report: $(PLACE_DB)
+	$(call region_report,$(PLACE_DEF),$(PLACE_DIR)/regions.png,placed)
+
+region-report-final: $(FINAL_GDS)
+	$(call region_report,$(FINAL_DEF),$(FINAL_DIR)/regions.png,final)
+
+# Show the region report failing on cut, empty and missing DEFs
+test-region-report: $(PLACE_DB)
+	bash tests/floorplan/placement_report_tests.sh $(PLACE_DEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
 # Show the floorplan check failing on a moved macro and on a wrong starting utilization
 test-floorplan-check: $(PLACE_DB)
 	python3 tests/floorplan/run_tests.py --def $(PLACE_DEF) --config $(FLOORPLAN_SETTINGS) --cell-area $(FLOORPLAN_DIR)/cell_area.rpt \
@@ -162,7 +180,7 @@ model-check:
 TEST_TARGETS = model-check signoff-function synth floorplan place check-floorplan test-floorplan-check \
                early equivalence checks test-checks signoff-eco-function functional-eco-unit \
                compact-place compact-check-floorplan compact-test-floorplan-check compact-early compact-equivalence \
-               test-compare-layouts
+               test-compare-layouts test-release-table
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)
 
