@@ -7,12 +7,39 @@ COMPACT_CONFIG = signoff/$(DESIGN_NAME)_compact.toml
 COMPACT_SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN_NAME)_compact
 COMPACT_MBIST_OUT = $(BUILD)/signoff_compact_mbist
 
-.PHONY: signoff-compact signoff-compact-mbist checks-compact signoff-parasitics compare-layouts test-compare-layouts \
+.PHONY: floorplan-compare-picture release-table test-release-table signoff-compact signoff-compact-mbist checks-compact signoff-parasitics compare-layouts test-compare-layouts \
         release-2.0
 
 # Make one target of the variant: make compact-place, compact-final, compact-checks-final and so on
 compact-%:
 	$(MAKE) --no-print-directory VARIANT=compact $*
+
+# Draw the floorplans of releases 1.0 and 2.0 side by side at one scale
+COMPACT_FINAL_DEF = $(BUILD)/compact/final/$(DESIGN_NAME).def
+FLOORPLAN_COMPARE_PICTURE = $(BUILD)/compact/final/floorplan_compare.png
+floorplan-compare-picture: $(FINAL_GDS)
+	$(MAKE) --no-print-directory compact-final
+	python3 flow/floorplan_compare_picture.py $(FINAL_DEF) $(COMPACT_FINAL_DEF) $(FLOORPLAN_COMPARE_PICTURE) \
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --titles "release 1.0" "release 2.0" > $(basename $(FLOORPLAN_COMPARE_PICTURE)).log 2>&1 \
+	  || (tail -5 $(basename $(FLOORPLAN_COMPARE_PICTURE)).log; exit 1)
+	@grep -h "^floorplan_compare:" $(basename $(FLOORPLAN_COMPARE_PICTURE)).log
+
+# Compare release 2.0 with release 1.1 in a table
+# Release 1.1 is not signed off again by release-2.0, so its figures come from the build folder of a run that signed
+# it off, which RELEASE_TABLE_BEFORE names.
+RELEASE_TABLE_BEFORE ?= $(BUILD)
+RELEASE_TABLE = $(BUILD)/compact/release_table.rst
+release-table:
+	python3 flow/release_table.py --before-name "Release 1.1" --before-build $(RELEASE_TABLE_BEFORE) \
+	  --before-stage-root . functional_eco --before-signoff signoff/$(DESIGN_NAME)_eco/report.json \
+	  --before-mbist signoff_eco_mbist/report.json --before-chains checks_functional_eco/scan/chains.json \
+	  --after-name "Release 2.0" --after-build $(BUILD) --after-stage-root compact \
+	  --after-signoff signoff/$(DESIGN_NAME)_compact/report.json --after-mbist signoff_compact_mbist/report.json \
+	  --after-chains compact/checks/scan/chains.json --output $(RELEASE_TABLE)
+
+# Show the table failing on missing, cut and mismatched inputs
+test-release-table:
+	python3 tests/release_table/run_tests.py
 
 # Sign off the compact configuration, with power and drop in BIST as for releases 1.0 and 1.1
 signoff-compact: functional-eco-source
