@@ -10,7 +10,9 @@ reading of the plan. S1 to S4 are faults found in the first draft of the
 specification's arithmetic and fetch. E1 to E4 are the findings on the change
 plan of release 1.1 (result bit 127 flags a saturated solve, made as a
 functional ECO on the layout of release 1.0), whose tests and runs are those of
-the patched copy that the ECO builds (``eco/``).
+the patched copy that the ECO builds (``eco/``). D1 to D4 are the findings on
+the change plan of release 2.0 (the block of release 1.1 laid out again in an
+outline 15% smaller, the layout variant ``compact``).
 
 Bench runs are named by their plusargs (``test=...``) and are listed in the
 test plan (Top-level testbench).
@@ -139,3 +141,23 @@ test plan (Top-level testbench).
      - medium
      - The changed register is ``result_word[127]``. Its input logic is replaced from the ECO's synthesized netlist, and the one gate that held it at 0 (``_199420_``) is removed by name and listed under the frozen table's ``except``.
      - The ECO configuration's ``frozen`` and ``equiv`` checks.
+   * - D1
+     - A compact build made as a flow setting alone synthesizes the design description at the root, which is release 1.0's function with bit 127 held at 0. Every ``result.hex`` of the 1.0 cases has bit 127 clear, so the 1.0 bench passes it and release 2.0 ships without the flag.
+     - high
+     - The variant's make sets its design files to the patched copy's and lays out the netlist that synthesis gives that copy (``build/functional_eco/synth``). Its sign-off configuration names the patched design description, netlist and workload, as the ECO's does.
+     - The compact configuration's ``bench`` (its run of ``saturation_mix`` among them), ``equiv`` and ``gatesim`` checks (run 20), and the equivalence proof of the compact placed netlist against the patched RTL in CI (``make compact-equivalence``).
+   * - D2
+     - The floorplan check holds every layout to 52% starting utilization within one point, so it fails the compact layout (61.97%) by construction.
+     - medium
+     - The check reads ``CORE_UTILIZATION`` from the layout's own settings (``flow/config.mk``, then ``flow/compact.mk`` for the variant): 52% for releases 1.0 and 1.1, 62.0% for release 2.0. It also holds the DEF's outline to ``DIE_AREA`` and ``CORE_AREA``.
+     - ``make check-floorplan`` and ``make compact-check-floorplan`` in CI, and their bad-input tests, which must fail on the other releases' figure (62% on release 1.0's placement, 52% on the compact one).
+   * - D3
+     - A third sign-off in one release run does not end within a working session: run 19 took 207 minutes for two.
+     - medium
+     - ``make release-2.0`` rebuilds the layouts of releases 1.0 and 1.1, compares their DEF and GDS with run 19's by SHA-256 (``runs/r19_layouts.sha256``), and signs off only the compact configuration, with its ``mbist`` variant and the project's checks. ``make views RELEASE=2.0`` is a step of its own.
+     - Run 21, the release run of release 2.0.
+   * - D4
+     - The plan counted 89 rows. An ASAP7 row is 0.27 um, so the 192.24 um core is 712 rows, and 89 is the count of 2.16 um snap steps. The macros take 19,663 um2.
+     - low
+     - The settings and documents give 712 rows.
+     - The floorplan check's outline line (712 rows) and the floorplan stage's cell and macro areas (16,977 and 19,663 um2).
