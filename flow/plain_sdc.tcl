@@ -48,6 +48,80 @@ foreach line $written {
   lappend lines $line
 }
 
+# Find the register clock pins that a clock port reaches through buffers alone
+proc ungated_clock_pins {port} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port] getNet]]
+  set pins {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[string map {\\ {}} [$inst getName]]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+
+# Read a pin's clock and its rising arrival at each corner, the midpoint of early and late
+proc clock_arrivals {pin} {
+  set arrivals {}
+  foreach corner {slow fast} {
+    with_output_to_variable report {report_arrival -scene $corner -digits 3 [get_pins $pin]}
+    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $report -> clock early late]} {
+      return {}
+    }
+    lappend arrivals [expr {($early + $late) / 2}]
+  }
+  return [list $clock {*}$arrivals]
+}
+
+# Move port delays off a register behind a clock gate
+# In shift the gates' test enable is held at 1, and OpenSTA then passes no clock edge through a gate, so a port
+# delay against a gated register is dropped there and the port goes untimed. The delay is moved to the ungated
+# register whose arrival at both corners is nearest, which leaves every port delay within a picosecond or so.
+set text [join $lines \n]
+foreach pin [lsort -unique [regexp -all -inline -- {reference_pin \[get_pins \{[^\}]*\}\]} $text]] {
+  regexp {\{([^\}]*)\}} $pin -> pin
+  set target [clock_arrivals $pin]
+  if {![llength $target]} {
+    error "plain_sdc: no rising clock arrival at $pin"
+  }
+  set port [lindex $target 0]
+  set ungated [ungated_clock_pins $port]
+  if {$pin in $ungated} continue
+  if {![llength $ungated]} {
+    error "plain_sdc: $pin is behind a clock gate and no ungated register of $port can take its port delays"
+  }
+  set best ""
+  set best_gap ""
+  set step [expr {max(1, [llength $ungated] / 400)}]
+  for {set index 0} {$index < [llength $ungated]} {incr index $step} {
+    set candidate [lindex $ungated $index]
+    set arrivals [clock_arrivals $candidate]
+    if {[lindex $arrivals 0] ne $port} continue
+    set gap [expr {max(abs([lindex $arrivals 1] - [lindex $target 1]), abs([lindex $arrivals 2] - [lindex $target 2]))}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $candidate
+      set best_gap $gap
+    }
+  }
+  puts [format "plain_sdc: %s reference %s is behind a clock gate, port delays moved to %s (%d ungated registers of %s, arrivals %.1f ps apart)" \
+    $mode $pin $best [llength $ungated] $port $best_gap]
+  set lines [lmap line $lines {string map [list "\{$pin\}" "\{$best\}"] $line}]
+}
+
 # Add a title and the units
 set handle [open $out_file w]
 puts $handle "# Azurite-AME $mode mode, plain constraints"
