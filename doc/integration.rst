@@ -12,7 +12,9 @@ specification (Azurite-AME specification).
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.1 into ``build/views/``.
+``make views`` writes the hand-off views of release 1.1 into ``build/views/``,
+and ``make views RELEASE=2.0`` those of release 2.0, the compact layout, into
+``build/compact/views/``.
 They come from the final layout of the functional ECO
 (``build/functional_eco/final/``), which adds the result's ``saturated`` flag
 to the signed-off layout of release 1.0 without moving any of its cells. ``make
@@ -119,33 +121,63 @@ at a scan input is not removed by holding ``scan_en`` at 0.
 Outline and pins
 ----------------
 
-The abstract is a ``CLASS BLOCK`` macro of 339.984 x 213.840 um. Every layer
+The abstract is a ``CLASS BLOCK`` macro of 339.984 x 213.840 um in releases
+1.0 and 1.1, and 311.904 x 196.560 um in release 2.0. Every layer
 that the block uses, M1 to M9, is blocked over the whole outline, so you route
 nothing across the block and reach its signal pins only at the west and east
 edges. The block carries signals on M1 to M7 and its supplies on M8 and M9.
 
 The 642 signal pins lie on M4 and M6 and abut the edge, 357 on the west edge
-and 285 on the east edge. The table gives the span of each group along its
-edge, measured from the south edge of the outline. Take the exact positions
-from the abstract.
+and 285 on the east edge, in every release. The tables give the span of each
+group along its edge, measured from the south edge of the outline, from the
+abstracts that ``make views`` wrote (``flow/pin_table.py``). Take the exact
+positions from the abstract.
+
+Releases 1.0 and 1.1 (run 19's layout):
 
 ================================================ ==== ====== ==============
 Ports                                            Edge Layers Span in y (um)
 ================================================ ==== ====== ==============
 ``desc_data``                                    west M4, M6 5.7 to 210.7
-``ref_data``                                     west M4, M6 3.9 to 200.4
-``orig_data``                                    west M4, M6 4.4 to 36.6
-west valid and ready                             west M4, M6 97.2 to 102.0
+``ref_data``                                     west M4, M6 3.9 to 200.1
+``orig_data``                                    west M4, M6 4.4 to 37.8
+west valid and ready                             west M4, M6 98.6 to 102.3
 ``scan_in``                                      west M4, M6 3.1 to 3.9
-``scan_en``                                      west M4     98.3
-``clk``                                          west M4     119.0
-``ring_clk``, ring inputs, resets, ``test_mode`` west M4, M6 60.5 to 63.4
-``result_data``                                  east M4, M6 86.1 to 121.8
-``pred_data``                                    east M4, M6 97.5 to 120.7
-east valid and ready                             east M4, M6 94.4 to 100.4
-``ring_out_*``                                   east M4, M6 59.6 to 62.0
-``scan_out``                                     east M4, M6 96.0 to 97.9
+``scan_en``                                      west M6     99.3
+``clk``                                          west M6     117.4
+``ring_clk``, ring inputs, resets, ``test_mode`` west M4, M6 71.9 to 92.9
+``result_data``                                  east M4, M6 73.5 to 121.8
+``pred_data``                                    east M4, M6 79.2 to 114.8
+east valid and ready                             east M4, M6 95.9 to 100.7
+``ring_out_*``                                   east M4, M6 74.1 to 78.2
+``scan_out``                                     east M4, M6 104.5 to 107.6
 ================================================ ==== ====== ==============
+
+Release 2.0 (the compact layout of runs 20 and 21):
+
+================================================ ==== ====== ==============
+Ports                                            Edge Layers Span in y (um)
+================================================ ==== ====== ==============
+``desc_data``                                    west M4, M6 78.1 to 193.3
+``ref_data``                                     west M4, M6 4.0 to 182.0
+``orig_data``                                    west M4, M6 4.4 to 191.8
+west valid and ready                             west M4, M6 138.6 to 143.1
+``scan_in``                                      west M4, M6 3.1 to 3.9
+``scan_en``                                      west M4     90.3
+``clk``                                          west M4     107.0
+``ring_clk``, ring inputs, resets, ``test_mode`` west M4, M6 147.5 to 156.3
+``result_data``                                  east M4, M6 49.1 to 104.1
+``pred_data``                                    east M4, M6 55.2 to 92.5
+east valid and ready                             east M4, M6 84.3 to 100.8
+``ring_out_*``                                   east M4, M6 104.1 to 104.6
+``scan_out``                                     east M4, M6 94.6 to 96.8
+================================================ ==== ====== ==============
+
+Release 2.0's abstract differs from release 1.1's in its outline, in every
+pin position and in its supply straps (see Supply and IR drop), so a top that
+was planned with release 1.1's abstract must be placed and routed to the block
+again. The ports, layers, edges, modes, constraints and timing targets are
+the same.
 
 Clocks and resets
 -----------------
@@ -248,8 +280,10 @@ inside the block and no path runs from an input to an output.
 Supply and IR drop
 ------------------
 
-The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 17 of each,
-1.6 um wide on a 20 um pitch, running north to south from 2.2 to 211.7 um.
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide on
+a 20 um pitch, running north to south over the core: 17 of each from 2.2 to
+211.7 um in releases 1.0 and 1.1, and 16 of each from 2.2 to 194.4 um in
+release 2.0.
 Connect your grid to every strap. M8 and M9 carry the block's mesh and M5
 reaches the macros.
 
