@@ -30,6 +30,8 @@ Run   Stage reached       WNS          TNS        Hold       Overflow  DRC      
 17    release 1.0         +24.5 ps     0          +11.8 ps   0         0          150,691 59,750
 18    functional ECO      +24.5 ps     0          +12.2 ps   0         0          150,887 59,750
 19    release 1.1         +24.5 ps     0          +11.9 ps   0         0          150,887 59,750
+20    compact layout      +25.0 ps     0          +13.1 ps   0         0          152,929 59,887
+21    release 2.0         +25.0 ps     0          +13.1 ps   0         0          152,929 59,887
 ===== =================== ============ ========== ========== ========= ========== ======= ==========
 
 Areas include the 19,663 um2 of macros. DRC counts the router's own violations
@@ -55,13 +57,17 @@ signoff`` to pass, the same at the release bars, the wider hold margin whose
 power check missed its workload, its release sign-off, the second draws
 of DRC windows and mutants, the bench checks for the survivors of those
 draws, the release run of release 1.0, the functional ECO of release
-1.1 on that layout, and the release run of release 1.1.
+1.1 on that layout, the release run of release 1.1, the first layout of
+release 2.0 in the compact outline with a trial of a smaller one, and the
+release run of release 2.0.
 
 ``runs/signoff.csv`` holds the main figures of run 11, written by the sign-off
 command, and later whole runs are held to it: runs 12, 14 and 17 were within
 2% of every figure. Its rows named ``azurite_ame_eco`` hold the ECO
 configuration's figures, written in run 18 from its first layout, and run 19
-was within 2% of both sets.
+was within 2% of both sets. Its rows named ``azurite_ame_compact`` hold the
+compact configuration's figures, written in run 20, and run 21 was held to
+them.
 
 RTL freeze
 ----------
