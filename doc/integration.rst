@@ -79,6 +79,24 @@ Mode        Setup SS   Setup SS     Hold FF    Hold FF
 ``shift``   +152.8 ps  +154.5 ps    +12.2 ps   +11.9 ps
 =========== ========== ============ ========== ============
 
+For release 2.0, on run 20's layout against run 20's sign-off of the compact
+configuration (run 21's layout is the same file):
+
+=========== ========== ============ ========== ============
+Mode        Setup SS   Setup SS     Hold FF    Hold FF
+            plain SDC  sign-off     plain SDC  sign-off
+=========== ========== ============ ========== ============
+``func``    +25.0 ps   +25.0 ps     +13.1 ps   +13.1 ps
+``mbist``   +25.0 ps   +25.0 ps     +13.1 ps   +13.1 ps
+``shift``   +194.5 ps  +192.2 ps    +13.4 ps   +13.1 ps
+=========== ========== ============ ========== ============
+
+In release 2.0 the register nearest the mean clock arrival sits behind a
+clock gate, which passes no clock edge in OpenSTA while ``shift`` holds the
+gate's test enable at 1. The plain SDC therefore counts its port delays from
+the ungated register whose arrival is nearest, 0.1 ps away, so that the
+ports stay timed in every mode (run 20).
+
 The check also compares setup at FF and hold at SS, which the table leaves
 out. The largest difference of all is in ``shift`` hold at SS, +30.6 ps with
 the plain SDC against sign-off's +26.8 ps (+30.4 against +27.0 ps for release
@@ -303,7 +321,11 @@ Mode        Power    Drop VDD   Drop VSS Run
 ``mbist``   207.8 mW 1.87%      1.86%    run 19's ``mbist`` part of release 1.1, ``+test=mbist``
 =========== ======== ========== ======== =====================================================
 
-Release 1.0 gave 228.2 mW and 207.6 mW with the same drops within 0.01% in
+Release 2.0 gave 228.7 mW with drops of 1.95% on VDD and 1.87% on VSS in
+``func``, and 208.6 mW with 2.05% and 1.90% in ``mbist`` (run 20's sign-off
+and ``mbist`` variant of the compact configuration). Its grid has one strap
+pair fewer over a core that is 8% narrower, and the drop grows by at most 0.18
+points. Release 1.0 gave 228.2 mW and 207.6 mW with the same drops within 0.01% in
 run 17 and again in run 19.
 
 Both runs are the sign-off command's power and IR checks, at the typical
@@ -353,7 +375,9 @@ The block has 16 scan chains, each from ``scan_in[i]`` on the west edge to
 high at up to 100 MHz on both clocks with one waveform. The chains of release
 1.1's final layout hold 1,112 to 1,114 flip-flops each (17,804 in all, from
 the chain check of run 19). The ``saturated`` flag register joined chain 9,
-which release 1.0 ended with 1,113 (17,803 in all). The ASAP7 scan flip-flop has only an
+which release 1.0 ended with 1,113 (17,803 in all). The compact layout of
+release 2.0 was stitched afresh, into chains of 1,112 to 1,113 flip-flops
+(17,804, run 20). The ASAP7 scan flip-flop has only an
 inverted output, so each flip-flop inverts the data that it passes on, and a
 chain returns its input inverted where it holds an odd number of inversions. One lockup latch sits where a
 chain passes from the ``ring_clk`` flip-flops to the ``clk`` flip-flops. The
@@ -365,24 +389,33 @@ the signed-off modes in the table above. ``constraints/capture.sdc`` sets
 the ring crossing as synchronous and the reset pins as data, with setup and
 hold. ``make capture-timing`` times it on the final database at SS for setup
 and FF for hold. On the final layout of release 1.1 (run 19's) no path fails,
-so no flop needs masking. The figures below are those of release 1.1, and
-release 1.0's (run 17) differ by at most 6.6 ps:
+so no flop needs masking. On the compact layout of release 2.0 one path
+fails hold: ``ring_rst_n`` to the first stage of the ring reset
+synchronizer, ``u_ring_reset.stage[0]``, by 18.8 ps at FF and 27.1 ps at SS.
+Its input delay counts from the mean arrival of ``ring_clk`` at the
+registers, and that flop is clocked 23 ps later than the mean at FF. In
+capture, change ``ring_rst_n`` at least 30 ps after the ``ring_clk`` edge, or
+mask that flop's captured value. Capture was timed again on both layouts
+with the report's per-port lines taking the worst over every clock group
+(they had taken the first group alone):
 
-=============================== ================ ===============
-Paths                           Setup at SS      Hold at FF
-=============================== ================ ===============
-All                             +4,708.7 ps      +14.4 ps
-``clk`` to ``ring_clk``         +6,637.8 ps      +26.9 ps
-``ring_clk`` to ``clk``         +4,820.8 ps      +26.6 ps
-From ``rst_n``                  +6,337.8 ps      +26.1 ps
-From ``ring_rst_n``             +6,663.4 ps      +94.3 ps
-=============================== ================ ===============
+=============================== ================ =============== ================ ===============
+Paths                           Setup at SS 1.1  Hold at FF 1.1  Setup at SS 2.0  Hold at FF 2.0
+=============================== ================ =============== ================ ===============
+All                             +4,708.7 ps      +14.4 ps        +4,666.5 ps      -18.8 ps
+``clk`` to ``ring_clk``         +6,637.8 ps      +26.9 ps        +6,613.1 ps      +23.7 ps
+``ring_clk`` to ``clk``         +4,820.8 ps      +26.6 ps        +4,848.6 ps      +21.8 ps
+From ``rst_n``                  +6,337.8 ps      +26.1 ps        +6,311.9 ps      +38.5 ps
+From ``ring_rst_n``             +6,459.8 ps      +20.5 ps        +6,468.0 ps      -18.8 ps
+=============================== ================ =============== ================ ===============
 
-The worst hold path ends at the scan input of a data flop in one reference
-store macro's wrapper (``u_reference_store.g_bank[0].g_macro[3].u_macro``,
-``macro_data[84]``). Capture holds ``scan_en`` at 0, so that input carries no
-data then, but its path is timed all the same. The hold figure at SS is
-+19.1 ps.
+In release 1.1 the worst hold path ends at the scan input of a data flop in
+one reference store macro's wrapper
+(``u_reference_store.g_bank[0].g_macro[3].u_macro``, ``macro_data[84]``).
+Capture holds ``scan_en`` at 0, so that input carries no data then, but its
+path is timed all the same. The hold figure at SS is +19.1 ps in release 1.1
+and -27.1 ps in release 2.0, on the reset path above. Release 1.0's figures
+(run 17) differ from release 1.1's by at most 6.6 ps.
 
 MBIST
 -----

@@ -27,6 +27,16 @@ report_checks -path_delay min -corner fast -group_path_count 40 -format end > $r
 report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap input_pins} > $report_dir/capture_hold.rpt
 report_checks -path_delay min -corner slow -group_path_count 20 -format end > $report_dir/capture_hold_slow_end.rpt
 
+# Find the worst slack of a set of paths, or none
+# The paths come group by group, so the first path is the worst of its group alone.
+proc worst_slack {paths} {
+  if {![llength $paths]} {
+    return none
+  }
+  set slacks [lmap path $paths {sta::time_sta_ui [$path slack]}]
+  return [format %.1f [tcl::mathfunc::min {*}$slacks]]
+}
+
 # Report the crossings and the reset bypass on their own
 foreach {name from to} {
   clk_to_ring clk ring_clk
@@ -34,19 +44,15 @@ foreach {name from to} {
 } {
   report_checks -path_delay min -corner fast -from [get_clocks $from] -to [get_clocks $to] -group_path_count 5 \
     -format end > $report_dir/capture_hold_$name.rpt
-  set path [lindex [find_timing_paths -path_delay min -corner fast -from [get_clocks $from] -to [get_clocks $to]] 0]
-  set hold [expr {$path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
-  set path [lindex [find_timing_paths -path_delay max -corner slow -from [get_clocks $from] -to [get_clocks $to]] 0]
-  set setup [expr {$path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
+  set hold [worst_slack [find_timing_paths -path_delay min -corner fast -from [get_clocks $from] -to [get_clocks $to]]]
+  set setup [worst_slack [find_timing_paths -path_delay max -corner slow -from [get_clocks $from] -to [get_clocks $to]]]
   puts "capture: $name setup slow $setup ps, hold fast $hold ps"
 }
 foreach port {rst_n ring_rst_n} {
   report_checks -path_delay min -corner fast -from [get_ports $port] -group_path_count 5 -format end \
     > $report_dir/capture_hold_$port.rpt
-  set path [lindex [find_timing_paths -path_delay min -corner fast -from [get_ports $port]] 0]
-  set hold [expr {$path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
-  set path [lindex [find_timing_paths -path_delay max -corner slow -from [get_ports $port]] 0]
-  set setup [expr {$path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
+  set hold [worst_slack [find_timing_paths -path_delay min -corner fast -from [get_ports $port]]]
+  set setup [worst_slack [find_timing_paths -path_delay max -corner slow -from [get_ports $port]]]
   puts "capture: $port setup slow $setup ps, hold fast $hold ps"
 }
 
