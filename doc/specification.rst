@@ -415,6 +415,14 @@ prediction stack is flush with the north or south core edge. The lower
 prediction macros sit 3.024 um below the upper ones, which is 3 um rounded up
 to the 48 nm M4 track pitch so that their pins stay on the routing tracks.
 
+Release 2.0 lays out the same netlist, with release 1.1's function, in an
+outline 15% smaller of the same shape. Its core is 712 rows high, 307.584 x
+192.240 um, inside a die of 311.904 x 196.560 um (61,308 um2, at most 85% of
+release 1.0's 72,702 um2), at 61.97% starting utilization. The macro
+arrangement, channels, halos, orientations and pin edges are those above, and
+only the west strip (58.4 um), the spine (63.2 um high) and the east edge
+below the prediction stacks (104.6 um) are shorter.
+
 West ports enter on the west edge and east ports leave on the east edge below
 the prediction stacks. Data therefore flows west to east along the spine, and
 the wide reference reads run a short way south from each channel into the
