@@ -145,17 +145,22 @@ on VDD.
 Views
 -----
 
-``make views RELEASE=2.0`` ran in the development build on run 20's layout,
-the same DEF and GDS as this run's, at commit 68f2923, and against run 20's
-sign-off of the compact configuration, whose figures equal this run's. Every
-view and check passed: the abstract (311.904 x 196.560 um, 642 signal pins),
-the Liberty views at SS and FF with the slow view the slower, the plain SDC
-of the three modes within 2.3 ps of sign-off's setup and hold at SS and FF,
-and the BIST and scan results::
+``make views RELEASE=2.0 NUM_CORES=8`` then ran in this run's build folder,
+at commit c27aa50, which adds only the plain SDC fix of run 20 and documents
+to the release commit, against this run's sign-off of the compact
+configuration (``release.txt``: GDS ``52e224c5...``, commit c27aa50). It
+ended with exit 0. Every view and check passed: the abstract (311.904 x
+196.560 um, 642 signal pins), the Liberty views at SS and FF with the slow
+view the slower, the plain SDC of the three modes within 2.3 ps of sign-off's
+setup and hold at SS and FF, and the BIST and scan results::
 
+    check_sdc: func   SS     setup       25.0      25.0       0.0
+    check_sdc: func   FF     hold        13.1      13.1       0.0
+    check_sdc: shift  SS     setup      194.5     192.2       2.3
     scan_shift           PASS  16 of 16 chains, lengths 1112 to 1113, 1305 shift cycles
     mbist_clean          PASS  BIST_STATUS 1, BIST_FAIL 00000 (expected 00000), BIST_CYCLES 10252, west ports closed 10258 cycles
     mbist_fault_wide     PASS  BIST_STATUS 9, BIST_FAIL 00040 (expected 00040), BIST_CYCLES 10252, west ports closed 10258 cycles, fault in u_reference_store.g_bank[1].g_macro[2].u_macro.g_wide.u_macro
     mbist_fault_narrow   PASS  BIST_STATUS 9, BIST_FAIL 20000 (expected 20000), BIST_CYCLES 10252, west ports closed 10258 cycles, fault in u_prediction_store.g_macro[1].u_macro.g_narrow.u_macro
 
-The views were not made again in this run's build folder.
+The same views, made in the development build on run 20's identical layout,
+gave the same figures.
