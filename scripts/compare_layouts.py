@@ -71,7 +71,7 @@ def test():
 def main():
     parser = argparse.ArgumentParser(description="Compare rebuilt layouts with the SHA-256 digests of a release run, "
                                      "listed as sha256sum writes them with paths under the build folder.")
-    parser.add_argument("--digests")
+    parser.add_argument("--digests", nargs="+", help="one or more digest lists")
     parser.add_argument("--build")
     parser.add_argument("--test", action="store_true", help="run the comparison on files of its own, changed and missing")
     arguments = parser.parse_args()
@@ -79,7 +79,7 @@ def main():
         return 0 if test() else 1
     if not arguments.digests or not arguments.build:
         parser.error("--digests and --build are needed")
-    digests = read_digests(arguments.digests)
+    digests = [entry for path in arguments.digests for entry in read_digests(path)]
     failures = compare(digests, arguments.build)
     print(f"compare_layouts: {len(digests) - failures} of {len(digests)} layouts equal the release run's")
     return 1 if failures else 0
