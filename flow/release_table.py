@@ -34,6 +34,10 @@ CELL_AREA = re.compile(r"^cells (\d+) area_um2 ([\d.]+) macros ([\d.]+)$")
 DROP = re.compile(r"^([\d.]+) %")
 SLVT_HEADER = re.compile(r"^slvt: (\S+\.def)$")
 SLVT_COUNTS = re.compile(r"^slvt: (\d+) standard cells \(\d+ LVT, \d+ RVT, (\d+) SLVT\)")
+CAPTURE = re.compile(r"^capture: setup slow WNS (-?[\d.]+) ps, hold fast WNS (-?[\d.]+) ps, "
+                     r"hold slow WNS (-?[\d.]+) ps, (\d+) hold endpoints below 0 at fast$")
+HOLD_CELL_KEYS = ("def", "def_sha256", "total", "by_class", "by_stage", "by_scene", "by_class_stage",
+                  "by_class_scene", "endpoints_by_class", "sram_inputs", "classes")
 
 
 class InputError(Exception):
@@ -137,12 +141,74 @@ def route_overflow(release, path):
     return found
 
 
+def capture_timing(release, path):
+    lines = [line.strip() for line in log_lines(release, path) if line.startswith("capture: setup slow WNS")]
+    matches = [CAPTURE.match(line) for line in lines]
+    if len(lines) != 1 or not matches[0]:
+        raise InputError(f"{path}: expected one line 'capture: setup slow WNS X ps, hold fast WNS Y ps, hold slow "
+                         f"WNS Z ps, N hold endpoints below 0 at fast', found {len(lines)}"
+                         + (f", '{lines[0]}'" if len(lines) == 1 else ""))
+    setup, hold_fast, hold_slow, violators = matches[0].groups()
+    return {"setup_SS": float(setup), "hold_FF": float(hold_fast), "hold_SS": float(hold_slow),
+            "violators": int(violators)}
+
+
 def cell_area(release, path):
     lines = [line.strip() for line in release.read(path).splitlines() if line.strip()]
     match = CELL_AREA.match(lines[0]) if len(lines) == 1 else None
     if not match:
         raise InputError(f"{path}: expected one line 'cells N area_um2 A macros M'")
     return float(match.group(2)), float(match.group(3))
+
+
+# Hold cells counted on the final DEF
+
+def count_table(value, path, key):
+    if not isinstance(value, dict) or not all(isinstance(count, int) and count >= 0 for count in value.values()):
+        raise InputError(f"{path}: '{key}' is not a table of counts")
+    return value
+
+
+def hold_cells(release, path, layout):
+    try:
+        counts = json.loads(release.read(path))
+    except json.JSONDecodeError as error:
+        raise InputError(f"{path} is not JSON: {error}")
+    missing = [key for key in HOLD_CELL_KEYS if not isinstance(counts, dict) or key not in counts]
+    if missing:
+        raise InputError(f"{path} has no '{missing[0]}'")
+    if counts["def_sha256"] != layout["sha256"]:
+        raise InputError(f"{path} counts the DEF with SHA-256 {str(counts['def_sha256'])[:12]}, the final DEF has "
+                         f"{layout['sha256'][:12]}")
+    total = counts["total"]
+    by_class = count_table(counts["by_class"], path, "by_class")
+    by_stage = count_table(counts["by_stage"], path, "by_stage")
+    classes = counts["classes"]
+    if not isinstance(total, int) or not isinstance(classes, list) or set(by_class) - set(classes):
+        raise InputError(f"{path}: 'total' is not a count or 'classes' does not list every class of 'by_class'")
+    for key, table in (("by_class", by_class), ("by_stage", by_stage)):
+        if sum(table.values()) != total:
+            raise InputError(f"{path}: '{key}' adds up to {sum(table.values())}, not to the total of {total}")
+
+    # Each class by stage, which must add up to the class
+    if not isinstance(counts["by_class_stage"], dict):
+        raise InputError(f"{path}: 'by_class_stage' is not a table of classes")
+    by_class_stage = {}
+    for name in classes:
+        stages = count_table(counts["by_class_stage"].get(name, {}), path, f"by_class_stage/{name}")
+        if sum(stages.values()) != by_class.get(name, 0):
+            raise InputError(f"{path}: the stages of class '{name}' add up to {sum(stages.values())}, "
+                             f"not to its {by_class.get(name, 0)}")
+        by_class_stage[name] = stages
+
+    sram = counts["sram_inputs"]
+    try:
+        sram = {"inputs": int(sram["inputs"]), "inputs_with_cells": int(sram["inputs_with_cells"]),
+                "cells_per_input": float(sram["cells_per_input"])}
+    except (KeyError, TypeError, ValueError):
+        raise InputError(f"{path}: cannot read 'sram_inputs' {sram}")
+    return {"total": total, "classes": classes, "by_class": by_class, "by_stage": by_stage,
+            "by_class_stage": by_class_stage, "sram_inputs": sram}
 
 
 # Library and layout
@@ -237,6 +303,7 @@ def read_layout(path, masters, sites, directions, halo):
     digest = hashlib.sha256()
     design = Design()
     macros = []
+    places = {}
     units = None
     die = None
     rows = []
@@ -284,11 +351,13 @@ def read_layout(path, masters, sites, directions, halo):
             counted["COMPONENTS"] += 1
             name = unescape(words[1]) if "\\" in words[1] else words[1]
             design.masters[name] = words[2]
+            place = next((index for index, word in enumerate(words) if word in ("FIXED", "PLACED")), None)
+            if place is not None and words[place + 1] == "(" and not PHYSICAL.match(words[2]):
+                places[name] = (int(words[place + 2]), int(words[place + 3]), words[place + 5])
             if words[2] in masters and masters[words[2]]["class"] == "BLOCK":
-                place = next((index for index, word in enumerate(words) if word in ("FIXED", "PLACED")), None)
-                if place is None or words[place + 1] != "(":
+                if name not in places:
                     raise InputError(f"{path}: macro {name} is not placed")
-                macros.append((name, words[2], int(words[place + 2]), int(words[place + 3]), words[place + 5]))
+                macros.append((name, words[2], *places[name]))
             continue
 
         # Connections of each net, up to its first property
@@ -372,8 +441,17 @@ def read_layout(path, masters, sites, directions, halo):
         raise InputError(f"{path}: {broken[0]}")
     lengths = [sum(1 for cell in chain["cells"] if cell["kind"] == "flop") for chain in chains]
 
+    # Cell centres in um, for the scan wire length
+    centres = {}
+    for name, (x, y, orientation) in places.items():
+        width, height = masters[design.masters[name]]["size"]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        centres[name] = (x / units + width / 2, y / units + height / 2)
+
     return {"sha256": digest.hexdigest(), "die": tuple(value / units for value in die), "core": core,
-            "logic": logic, "logic_area": logic_area, "slvt": slvt, "free_area": free, "chain_lengths": lengths}
+            "logic": logic, "logic_area": logic_area, "slvt": slvt, "free_area": free, "chain_lengths": lengths,
+            "centres": centres}
 
 
 def compare_slvt_log(text, path, layout_path, layout):
@@ -397,7 +475,8 @@ def compare_slvt_log(text, path, layout_path, layout):
 
 # One release
 
-def gather(release, roots, signoff, mbist, chains, slvt_log, design_name, lef, halo, unmatched):
+def gather(release, roots, signoff, mbist, chains, slvt_log, capture_log, hold_json, design_name, lef, halo,
+           unmatched):
     if not os.path.isdir(release.build):
         raise InputError(f"no build folder {release.build}")
     roots = [release.path(root) for root in roots]
@@ -427,7 +506,8 @@ def gather(release, roots, signoff, mbist, chains, slvt_log, design_name, lef, h
     values = release.values
     values["verdict"] = report["verdict"] + (", release bars" if report.get("release") else "")
     for name in ("die_width_um", "die_height_um", "core_width_um", "core_height_um", "utilisation_pct",
-                 "wire_length_um", "placed_cells", "power_mw", "drc_violations", "router_violations"):
+                 "wire_length_um", "placed_cells", "power_mw", "drc_violations", "router_violations",
+                 "cell_area_um2", "macro_power_mw"):
         values[name] = figure(report, signoff_path, name)
     for mode in MODES:
         for corner in CORNERS:
@@ -454,6 +534,8 @@ def gather(release, roots, signoff, mbist, chains, slvt_log, design_name, lef, h
     for log in eco_logs:
         values["hold"]["functional ECO"] = values["hold"].get("functional ECO", 0) + count_delay_buffers(release, log)
     values["overflow"] = route_overflow(release, route_log)
+    if capture_log:
+        values["capture"] = capture_timing(release, release.path(capture_log))
 
     # Final layout
     print(f"release_table: {release.name}: reading {final_def}", file=sys.stderr)
@@ -494,9 +576,24 @@ def gather(release, roots, signoff, mbist, chains, slvt_log, design_name, lef, h
             raise InputError(f"{chains_path}: cannot read the chains ({error})")
         if lengths != values["chains"]:
             raise InputError(f"{chains_path} lists chain lengths {lengths}, {final_def} traces {values['chains']}")
+
+        # Scan wire length, centre to centre between consecutive cells of each chain
+        centres = layout["centres"]
+        total = 0.0
+        for index, chain in enumerate(listed):
+            names = [cell.get("name") for cell in chain["cells"]]
+            unplaced = [name for name in names if name not in centres]
+            if unplaced:
+                raise InputError(f"{chains_path}: cell {unplaced[0]} of chain {index} is not placed in {final_def}")
+            for first, second in zip(names, names[1:]):
+                total += abs(centres[first][0] - centres[second][0]) + abs(centres[first][1] - centres[second][1])
+        values["scan_wire_length"] = total
     if slvt_log:
         slvt_path = release.path(slvt_log)
         compare_slvt_log(release.read(slvt_path), slvt_path, os.path.relpath(final_def, release.build), layout)
+    if hold_json:
+        print(f"release_table: {release.name}: reading the hold cell count", file=sys.stderr)
+        values["hold_cells"] = hold_cells(release, release.path(hold_json), layout)
 
 # Table
 
@@ -522,6 +619,46 @@ def breakdown(parts):
     return f"{number(total)} ({', '.join(f'{number(value)} {stage}' for stage, value in parts.items())})"
 
 
+def optional(table, label, b, a, key, show, change):
+    # Add a row that only some inputs give, with the side that lacks it marked
+    if key not in b and key not in a:
+        return
+    texts = [show(side[key]) if key in side else "not given" for side in (b, a)]
+    table.append((label, *texts, change(b[key], a[key]) if key in b and key in a else ""))
+
+
+def hold_rows(table, b, a):
+    counts = [side.get("hold_cells") for side in (b, a)]
+    given = [count for count in counts if count]
+    if not given:
+        return
+
+    def show(count, parts, total):
+        if not count:
+            return "not given"
+        return breakdown(parts) if total else "none"
+
+    def change(totals, decimals=0):
+        return difference(*totals, decimals) if all(counts) else ""
+
+    # Total by stage, then each class by stage
+    totals = [count["total"] if count else 0 for count in counts]
+    table.append(("Hold cells on the final DEF", *[show(count, count and count["by_stage"], total)
+                                                   for count, total in zip(counts, totals)], change(totals)))
+    for name in dict.fromkeys(name for count in given for name in count["classes"]):
+        totals = [count["by_class"].get(name, 0) if count else 0 for count in counts]
+        texts = [show(count, count and count["by_class_stage"].get(name, {}), total)
+                 for count, total in zip(counts, totals)]
+        table.append((f"Hold cells, {name}", *texts, change(totals)))
+
+    # Cells per SRAM input
+    texts = [f"{count['sram_inputs']['cells_per_input']:.2f} ({number(count['sram_inputs']['inputs_with_cells'])} "
+             f"of {number(count['sram_inputs']['inputs'])} inputs with cells)" if count else "not given"
+             for count in counts]
+    table.append(("Hold cells per SRAM input", *texts,
+                  change([count["sram_inputs"]["cells_per_input"] if count else 0 for count in counts], 2)))
+
+
 def rows(before, after):
     b, a = before.values, after.values
     table = [("Sign-off verdict", b["verdict"], a["verdict"], "")]
@@ -541,16 +678,21 @@ def rows(before, after):
                   *[f"{number(share, 2)} ({number(cells)} of {number(free)} um2)"
                     for share, (cells, free) in zip(density, (b["density"], a["density"]))],
                   difference(*density, 2, " points")))
+    table.append(("Standard cell area, sign-off (um2)", number(b["cell_area_um2"]), number(a["cell_area_um2"]),
+                  relative(b["cell_area_um2"], a["cell_area_um2"])))
 
     # Placement and routing
     table.append(("Wire length (um)", number(b["wire_length_um"]), number(a["wire_length_um"]),
                   relative(b["wire_length_um"], a["wire_length_um"])))
+    optional(table, "Scan wire length (um)", b, a, "scan_wire_length", number, relative)
     table.append(("Placed cells", number(b["placed_cells"]), number(a["placed_cells"]),
                   relative(b["placed_cells"], a["placed_cells"])))
     table.append(("Timing-repair buffers", breakdown(b["repair"]), breakdown(a["repair"]),
                   difference(sum(b["repair"].values()), sum(a["repair"].values()))))
-    table.append(("Hold cells", breakdown(b["hold"]), breakdown(a["hold"]),
-                  difference(sum(b["hold"].values()), sum(a["hold"].values()))))
+    counted = "hold_cells" in b or "hold_cells" in a
+    table.append(("Hold cells, from the stage logs" if counted else "Hold cells", breakdown(b["hold"]),
+                  breakdown(a["hold"]), difference(sum(b["hold"].values()), sum(a["hold"].values()))))
+    hold_rows(table, b, a)
     table.append(("Global-route overflow (gcell edges)", number(b["overflow"]["first"]), number(a["overflow"]["first"]),
                   difference(b["overflow"]["first"], a["overflow"]["first"])))
     table.append(("Global-route overflow after repair", number(b["overflow"]["repaired"]),
@@ -567,10 +709,21 @@ def rows(before, after):
                 name = f"{kind}_slack_{mode}_{corner}_ns"
                 table.append((f"{kind.capitalize()} slack, {mode}, {corner} (ps)", f"{1000 * b[name]:+.1f}",
                               f"{1000 * a[name]:+.1f}", difference(1000 * b[name], 1000 * a[name], 1)))
+    for label, key in (("Capture setup slack, SS (ps)", "setup_SS"), ("Capture hold slack, FF (ps)", "hold_FF"),
+                       ("Capture hold slack, SS (ps)", "hold_SS")):
+        optional(table, label, b, a, "capture", lambda capture, key=key: f"{capture[key]:+.1f}",
+                 lambda first, second, key=key: difference(first[key], second[key], 1))
+    optional(table, "Capture hold endpoints below 0 at FF", b, a, "capture",
+             lambda capture: number(capture["violators"]),
+             lambda first, second: difference(first["violators"], second["violators"]))
 
     # Power and drop
     table.append(("Power, func workload (mW)", number(b["power_mw"], 1), number(a["power_mw"], 1),
                   relative(b["power_mw"], a["power_mw"])))
+    cells = [side["power_mw"] - side["macro_power_mw"] for side in (b, a)]
+    table.append(("Standard cell power, func (mW)", number(cells[0], 2), number(cells[1], 2), relative(*cells)))
+    table.append(("Macro power, func, counted twice (mW)", number(b["macro_power_mw"], 2),
+                  number(a["macro_power_mw"], 2), difference(b["macro_power_mw"], a["macro_power_mw"], 2)))
     table.append(("Power, mbist run (mW)", number(b["mbist_power_mw"], 1), number(a["mbist_power_mw"], 1),
                   relative(b["mbist_power_mw"], a["mbist_power_mw"])))
     for mode in ("func", "mbist"):
@@ -611,6 +764,18 @@ def render(before, after, halo, lefs):
     out.append("   Libraries:")
     out.extend(f"     {path}" for path in lefs)
     out.append(f"   Halos are {halo} um. Slack is the worst of each mode and corner.")
+    out.append("   Standard cell power is the func power less the macro power. The macro power is not a measured")
+    out.append("   figure. Sign-off counts each macro twice, by its Liberty and by the specification's estimate,")
+    out.append("   and that count stands on the pending list.")
+    if any("scan_wire_length" in release.values for release in (before, after)):
+        out.append("   Scan wire length is the sum over the chains of the Manhattan distances between the centres of")
+        out.append("   consecutive cells (flops and lockup latches) on the final DEF, without the scan ports.")
+    if any("capture" in release.values for release in (before, after)):
+        out.append("   Capture timing is read from the log of flow/capture_timing.tcl, which names no digest of the")
+        out.append("   layout it timed. It gives setup at SS only.")
+    if any("hold_cells" in release.values for release in (before, after)):
+        out.append("   Hold cells on the final DEF are those of the hold cell count, whose DEF digest and class and")
+        out.append("   stage totals are checked. The log row adds up the repair messages of the stages.")
     out += ["", f".. table:: {before.name} and {after.name}", "", rule, line(header), rule]
     out += [line(row) for row in table[1:]]
     out += [rule, ""]
@@ -632,6 +797,8 @@ def main():
         parser.add_argument(f"--{side}-mbist", required=True, metavar="REPORT", help="report.json of the mbist drop")
         parser.add_argument(f"--{side}-chains", metavar="JSON", help="chain list of the scan check, to compare")
         parser.add_argument(f"--{side}-slvt-log", metavar="LOG", help="output of the SLVT check, to compare")
+        parser.add_argument(f"--{side}-capture-log", metavar="LOG", help="log of the scan capture timing")
+        parser.add_argument(f"--{side}-hold-cells", metavar="JSON", help="hold cell count of the final DEF")
     parser.add_argument("--design", default="azurite_ame")
     parser.add_argument("--lef", nargs="+", default=LEFS)
     parser.add_argument("--halo", type=float, default=1.5, help="macro halo in um")
@@ -648,8 +815,8 @@ def main():
             option = vars(args)
             release = Release(option[f"{side}_name"], option[f"{side}_build"])
             gather(release, option[f"{side}_stage_root"], option[f"{side}_signoff"], option[f"{side}_mbist"],
-                   option[f"{side}_chains"], option[f"{side}_slvt_log"], args.design, lef, args.halo,
-                   args.unmatched_reports)
+                   option[f"{side}_chains"], option[f"{side}_slvt_log"], option[f"{side}_capture_log"],
+                   option[f"{side}_hold_cells"], args.design, lef, args.halo, args.unmatched_reports)
             releases.append(release)
         text = render(*releases, args.halo, args.lef)
     except InputError as error:

@@ -67,7 +67,8 @@ def layout(width_sites, rows, long_chain):
     nets = [("clk", [("PIN", "clk")])]
     for chain in range(CHAINS):
         flops = [f"flop_{chain}_{index}" for index in range(3 if chain == long_chain else 2)]
-        components += [(flop, "SDFHx1_ASAP7_75t_L", "PLACED", 30000, 3000) for flop in flops]
+        components += [(flop, "SDFHx1_ASAP7_75t_L", "PLACED", 30000 + 2160 * index, 3000 + 270 * chain)
+                       for index, flop in enumerate(flops)]
         components.append((f"buffer_{chain}", "BUFx2_ASAP7_75t_SL", "PLACED", 31000, 3000))
         nets[0][1].extend((flop, "CLK") for flop in flops)
         nets.append((f"scan_in[{chain}]", [("PIN", f"scan_in[{chain}]"), (flops[0], "SI")]))
@@ -94,7 +95,7 @@ def layout(width_sites, rows, long_chain):
 def report(die, core, digest, placed):
     figures = {"die_width_um": die[0], "die_height_um": die[1], "core_width_um": core[0], "core_height_um": core[1],
                "utilisation_pct": 40.0, "wire_length_um": 1000.0, "placed_cells": placed, "power_mw": 10.0,
-               "drc_violations": 0, "router_violations": 0}
+               "macro_power_mw": 7.5, "cell_area_um2": 41.5, "drc_violations": 0, "router_violations": 0}
     for mode in ("func", "mbist", "shift"):
         for corner in ("SS", "TT", "FF"):
             figures[f"setup_slack_{mode}_{corner}_ns"] = 0.0245
@@ -137,16 +138,37 @@ def build(folder, width_sites, rows, long_chain):
         f"slvt: {placed} standard cells ({placed - CHAINS} LVT, 0 RVT, {CHAINS} SLVT), 2 tap, fill and decap cells "
         "left out, 1 macros and other instances left out\n"
         "slvt: PASS, SLVT share 32.65% within the limit of 28%\n")
+    (folder / "checks" / "capture.log").write_text(
+        "capture: ring_rst_n setup slow 6468.0 ps, hold fast -18.8 ps\n"
+        "capture: setup slow WNS 4666.5 ps, hold fast WNS -18.8 ps, hold slow WNS -27.1 ps, "
+        "1 hold endpoints below 0 at fast\n")
+    (folder / "checks" / "hold_cells.json").write_text(json.dumps(hold_count(digest), indent=1))
 
 
-def command(before, after, lef, extra=()):
+def hold_count(digest):
+    # Count 28 hold cells on the layout, as the hold cell count writes them
+    by_class_stage = {"SRAM input": {"clock tree": 12, "routing": 2}, "scan input": {"clock tree": 6, "ECO": 2},
+                      "data input": {"routing": 4}, "reset": {"clock tree": 2}, "other": {}}
+    by_class = {name: sum(stages.values()) for name, stages in by_class_stage.items()}
+    by_stage = {"clock tree": 20, "routing": 6, "ECO": 2}
+    return {"def": "build/final/azurite_ame.def", "def_sha256": digest, "total": 28, "by_class": by_class,
+            "by_stage": by_stage, "by_scene": {"func FF": 26, "shift FF": 2},
+            "by_class_stage": by_class_stage, "by_class_scene": {}, "endpoints_by_class": {"SRAM input": 5},
+            "sram_inputs": {"inputs": 8, "inputs_with_cells": 5, "cells_per_input": 1.75},
+            "classes": list(by_class_stage)}
+
+
+def command(before, after, lef, new_sides=("before", "after")):
     arguments = [sys.executable, str(TOOL), "--lef", str(lef)]
     for side, folder in (("before", before), ("after", after)):
         arguments += [f"--{side}-name", side.capitalize(), f"--{side}-build", str(folder),
                       f"--{side}-stage-root", ".", f"--{side}-signoff", "signoff/report.json",
                       f"--{side}-mbist", "signoff/mbist.json", f"--{side}-chains", "checks/chains.json",
                       f"--{side}-slvt-log", "checks/slvt.log"]
-    return arguments + list(extra)
+        if side in new_sides:
+            arguments += [f"--{side}-capture-log", "checks/capture.log", f"--{side}-hold-cells",
+                          "checks/hold_cells.json"]
+    return arguments
 
 
 def edit(path, old, new):
@@ -203,6 +225,36 @@ def main():
                                                          '"flop_0_1", "kind": "lockup"'), ["lists chain lengths"]),
         ("SLVT count of another layout", lambda b: edit(b / "checks" / "slvt.log", "0 RVT, 16 SLVT", "0 RVT, 17 SLVT"),
          ["counts 17 SLVT"]),
+        ("missing cell area", lambda b: edit(b / "signoff" / "report.json", '"cell_area_um2"', '"other"'),
+         ["has no figure cell_area_um2"]),
+        ("missing macro power", lambda b: edit(b / "signoff" / "report.json", '"macro_power_mw"', '"other"'),
+         ["has no figure macro_power_mw"]),
+        ("chain cell not in the layout", lambda b: edit(b / "checks" / "chains.json", '"flop_4_1"', '"flop_4_9"'),
+         ["cell flop_4_9 of chain 4 is not placed"]),
+        ("missing capture log", lambda b: os.remove(b / "checks" / "capture.log"), ["checks/capture.log"]),
+        ("unread capture line", lambda b: edit(b / "checks" / "capture.log", "hold slow WNS -27.1",
+                                               "hold slow WNS n/a"),
+         ["capture.log: expected one line 'capture: setup slow WNS"]),
+        ("two capture lines", lambda b: edit(b / "checks" / "capture.log", "ps\ncapture: setup",
+                                             "ps\ncapture: setup slow WNS 1.0 ps\ncapture: setup"),
+         ["found 2"]),
+        ("missing hold cell count", lambda b: os.remove(b / "checks" / "hold_cells.json"), ["checks/hold_cells.json"]),
+        ("hold cell count cut short", lambda b: edit(b / "checks" / "hold_cells.json", '"classes"', '"class'),
+         ["hold_cells.json is not JSON"]),
+        ("hold cell count without a key", lambda b: edit(b / "checks" / "hold_cells.json", '"by_stage"', '"stages"'),
+         ["has no 'by_stage'"]),
+        ("hold cell count of another layout", lambda b: edit(b / "checks" / "hold_cells.json", '"def_sha256": "',
+                                                             '"def_sha256": "0'),
+         ["counts the DEF with SHA-256 0"]),
+        ("hold cell total not adding up", lambda b: edit(b / "checks" / "hold_cells.json", '"total": 28',
+                                                         '"total": 29'),
+         ["'by_class' adds up to 28, not to the total of 29"]),
+        ("hold cell stages not adding up", lambda b: edit(b / "checks" / "hold_cells.json", '"routing": 6',
+                                                          '"routing": 7'),
+         ["'by_stage' adds up to 29"]),
+        ("hold cell class stages not adding up", lambda b: edit(b / "checks" / "hold_cells.json", '"ECO": 2\n  }',
+                                                                '"ECO": 3\n  }'),
+         ["the stages of class 'scan input' add up to 9"]),
     ]
 
     with tempfile.TemporaryDirectory() as folder:
@@ -219,8 +271,27 @@ def main():
         result = subprocess.run(command(before, after, lef), capture_output=True, text=True)
         judge("good releases", result, 0,
               ["Die area (um2)", "1,166 (43.200 x 27.000)", "Starting utilization (%)", "20.58",
-               "Timing-repair buffers", "22 (13 place, 9 CTS, 0 route)", "Hold cells", "28 (20 CTS, 6 route, 2 ECO)",
-               "2 to 3 (50.00%)", "32.65 (16 of 49)", "+24.5", "1.900", ".. generated by flow/release_table.py"])
+               "Timing-repair buffers", "22 (13 place, 9 CTS, 0 route)",
+               "Hold cells, from the stage logs", "28 (20 CTS, 6 route, 2 ECO)",
+               "Hold cells on the final DEF", "28 (20 clock tree, 6 routing, 2 ECO)",
+               "Hold cells, SRAM input", "14 (12 clock tree, 2 routing)", "Hold cells, other", "none",
+               "1.75 (5 of 8 inputs with cells)", "Standard cell area, sign-off (um2)", "Scan wire length (um)", "37 ",
+               "Capture hold slack, FF (ps)", "-18.8", "Capture setup slack, SS (ps)", "+4666.5",
+               "Capture hold endpoints below 0 at FF", "Standard cell power, func (mW)", "2.50",
+               "counted twice", "2 to 3 (50.00%)", "32.65 (16 of 49)", "+24.5", "1.900",
+               ".. generated by flow/release_table.py"])
+
+        # Leave out the new inputs, on one side and then on both
+        print("release_table_tests: new inputs on the after release only")
+        result = subprocess.run(command(before, after, lef, ("after",)), capture_output=True, text=True)
+        judge("new inputs on the after release only", result, 0,
+              ["Hold cells on the final DEF", "not given", "Capture hold slack, SS (ps)"])
+        print("release_table_tests: no new inputs")
+        result = subprocess.run(command(before, after, lef, ()), capture_output=True, text=True)
+        judge("no new inputs", result, 0, ["Hold cells  ", "28 (20 CTS, 6 route, 2 ECO)", "Scan wire length (um)"])
+        if "Capture" in result.stdout or "final DEF  " in result.stdout:
+            print("release_table_tests: FAIL no new inputs: the table shows rows of inputs that were not given")
+            failed += 1
 
         for index, (name, damage, expected) in enumerate(cases):
             print(f"release_table_tests: {name}")
