@@ -4,15 +4,18 @@ include flow/config.mk
 
 # Layout variant
 # Releases 1.0 and 1.1 have none. Release 2.0 is the variant compact: the netlist of release 1.1's patched source
-# in a smaller outline, with the settings of flow/compact.mk and a build folder of its own. make compact-TARGET
-# makes TARGET of the variant, and so does make TARGET RELEASE=2.0.
+# in a smaller outline, with the settings of flow/compact.mk and a build folder of its own. Release 2.1 is the
+# variant compact_hold, release 2.0 with the hold repair's settings of flow/compact_hold.mk. make compact-TARGET
+# makes TARGET of the variant compact, and so does make TARGET RELEASE=2.0; likewise compact_hold and RELEASE=2.1.
 ifeq ($(RELEASE),2.0)
 VARIANT = compact
+else ifeq ($(RELEASE),2.1)
+VARIANT = compact_hold
 endif
 VARIANT ?=
 ifneq ($(VARIANT),)
-ifeq ($(wildcard flow/$(VARIANT).mk),)
-$(error VARIANT is empty or compact, not $(VARIANT))
+ifeq ($(filter compact compact_hold,$(VARIANT)),)
+$(error VARIANT is empty, compact or compact_hold, not $(VARIANT))
 endif
 include flow/$(VARIANT).mk
 endif
@@ -112,8 +115,8 @@ early: $(PLACE_DB)
 # Hold the placed design to the floorplan targets
 # The settings are read from the files in order, the variant's last, so that its outline and starting utilization
 # replace those of releases 1.0 and 1.1.
-FLOORPLAN_SETTINGS = flow/config.mk $(if $(VARIANT),flow/$(VARIANT).mk)
-# A starting utilization that the layout must fail: release 2.0's for releases 1.0 and 1.1, and theirs for 2.0
+FLOORPLAN_SETTINGS = flow/config.mk $(if $(VARIANT),$(or $(VARIANT_SETTINGS),flow/$(VARIANT).mk))
+# A starting utilization that the layout must fail: release 2.0's for releases 1.0 and 1.1, and theirs for 2.0 and 2.1
 FLOORPLAN_WRONG_UTILIZATION = $(if $(VARIANT),52,62)
 check-floorplan: $(PLACE_DB)
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --config $(FLOORPLAN_SETTINGS) --cell-area $(FLOORPLAN_DIR)/cell_area.rpt \
@@ -159,6 +162,7 @@ clean:
 	  $(STAMPS))
 
 include flow/later.mk
+include flow/hold_cells.mk
 include checks.mk
 ifeq ($(VARIANT),)
 include flow/functional_eco.mk
@@ -180,7 +184,7 @@ model-check:
 TEST_TARGETS = model-check signoff-function synth floorplan place check-floorplan test-floorplan-check \
                early equivalence checks test-checks signoff-eco-function functional-eco-unit \
                compact-place compact-check-floorplan compact-test-floorplan-check compact-early compact-equivalence \
-               test-compare-layouts test-release-table
+               test-compare-layouts test-release-table test-hold-cells
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)
 

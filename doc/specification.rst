@@ -330,6 +330,15 @@ reopen only after release. Every stage clock gate is forced open while its
 domain is in reset, so that registers behind a closed gate still reset. In
 ``test_mode`` the synchronizer outputs follow the reset pins directly.
 
+Each SRAM's clock pin has a buffer of its own. In releases 1.0 to 2.0 that
+buffer shares the input of the earliest leaf buffer near the macro, so the
+macro is clocked with its registers. In release 2.1 the buffer is fed from a
+higher level of the same tree, so the macro is clocked at least 45 ps ahead of
+that leaf at FF on the placement's wire estimate. The lead meets most of the
+50 ps input hold of the macro model, and the read data, which the macro gives
+218 ps after its clock at every corner, still meets hold at SS at the
+registers that capture it. This rule holds for release 2.1 only.
+
 A reset pin must be held low for at least 20 ns, which is five ``ring_clk``
 periods and more than four ``clk`` cycles. This lets both ends of the ring
 crossing see a reset of either domain before either end leaves it.
@@ -352,7 +361,10 @@ Test structures
 ---------------
 
 Full scan uses 16 chains, balanced within 5% and stitched by placement from
-``scan_in`` on the west edge to ``scan_out`` on the east edge. A chain that
+``scan_in`` on the west edge to ``scan_out`` on the east edge. In release 2.1
+each chain keeps its flops, and once the clock tree is built its core flops
+are stitched again leaf by leaf from west to east, so that most hops join two
+flops of one leaf. A chain that
 changes clock domain gets a lockup latch. Synchronizer stages are stitched
 consecutively and never end a chain. The clock gates are ASAP7 ``ICGx*`` cells
 behind ``ame_clock_gate``, one for each stage enable (vector, fetch and

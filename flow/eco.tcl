@@ -54,13 +54,13 @@ proc mode_value {mode name} {
 # judges their slew. Run 9's test_mode net left its port buffer with 0.337 ns at SS, against 0.32. The repair
 # runs with both inputs free, and each mode's values are set again after it.
 set held {test_mode scan_en}
-foreach mode {func mbist shift} {
+foreach mode [concat func [test_modes]] {
   set_mode $mode
   unset_case_analysis [get_ports $held]
 }
 set_mode func
 repair_design
-foreach mode {func mbist shift} {
+foreach mode [concat func [test_modes]] {
   set_mode $mode
   foreach name $held {
     set_case_analysis [mode_value $mode $name] [get_ports $name]

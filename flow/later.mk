@@ -29,6 +29,12 @@ export CTS_RING_MAX_BUFFERS = 12
 export CTS_RING_LAG = 10
 export CTS_SETUP_MARGIN = 0
 export CTS_HOLD_MARGIN = 5
+# Releases up to 2.0 clock each SRAM from its registers' leaf level and leave scan capture out of the hold repairs.
+# A variant may set an earlier macro clock, in ps at FF, and add the capture scenes.
+export CTS_SRAM_CLOCK_OFFSET ?= 0
+export CTS_SRAM_BRANCH_DELAY ?= 20
+export CTS_SCAN_ORDER ?= place
+export HOLD_REPAIR_CAPTURE ?= 0
 
 # Routing settings
 export ROUTE_LAYER_ADJUSTMENT = 0.2

@@ -1,4 +1,4 @@
-# Azurite-AME compact variant
+# Azurite-AME layout variants
 
 # The variant lays out the netlist of release 1.1's patched source in its own build folder, $(BUILD)/compact, with
 # the settings of flow/compact.mk.
@@ -82,3 +82,66 @@ release-2.0:
 	  echo "$$part exit $$?" >> $(RELEASE_2_SUMMARY); \
 	done
 	@python3 flow/signoff_summary.py --parts $(RELEASE_2_SUMMARY) $(addprefix --report ,$(RELEASE_2_REPORTS))
+
+# Azurite-AME hold recovery variant
+# Release 2.1 lays out release 2.0's netlist in release 2.0's outline with the settings of flow/compact_hold.mk, in
+# the build folder $(BUILD)/compact_hold.
+
+COMPACT_HOLD_CONFIG = signoff/$(DESIGN_NAME)_compact_hold.toml
+COMPACT_HOLD_SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN_NAME)_compact_hold
+COMPACT_HOLD_MBIST_OUT = $(BUILD)/signoff_compact_hold_mbist
+
+.PHONY: signoff-compact-hold signoff-compact-hold-mbist checks-compact-hold compare-layouts-2.1 release-2.1
+
+# Make one target of the variant: make compact_hold-place, compact_hold-final and so on
+compact_hold-%:
+	$(MAKE) --no-print-directory VARIANT=compact_hold $*
+
+signoff-compact-hold: functional-eco-source
+	signoff run $(COMPACT_HOLD_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-compact-hold-mbist: functional-eco-source
+	signoff run $(COMPACT_HOLD_CONFIG) -j $(SIGNOFF_JOBS) -D power_mode=mbist -D power_workload="$(FUNCTIONAL_ECO_MBIST_WORKLOAD)" \
+	  --only power,ir --out $(COMPACT_HOLD_MBIST_OUT)
+
+checks-compact-hold:
+	$(MAKE) --no-print-directory -k VARIANT=compact_hold checks-final check-floorplan-final handoff-results
+
+# Compare the layouts of releases 1.0, 1.1 and 2.0 with those of their release runs, runs 19 and 21
+compare-layouts-2.1: $(FINAL_GDS) $(FUNCTIONAL_ECO_FINAL_GDS)
+	$(MAKE) --no-print-directory compact-final
+	python3 scripts/compare_layouts.py --digests $(LAYOUT_DIGESTS) runs/r21_layouts.sha256 --build $(BUILD)
+
+# Release run of release 2.1
+# It rebuilds releases 1.0, 1.1 and 2.0 and compares their six layout files with runs 19 and 21, which keeps those
+# runs' sign-off of them, and signs off only the configuration of release 2.1. make views RELEASE=2.1 follows as a
+# step of its own.
+RELEASE_21_PARTS = final signoff-parasitics functional-eco-final compact-final compare-layouts-2.1 compact_hold-final \
+                   signoff-compact-hold signoff-compact-hold-mbist checks-compact-hold compact_hold-capture-timing \
+                   compact_hold-hold-cells
+RELEASE_21_SUMMARY = $(BUILD)/release_2.1_summary.txt
+RELEASE_21_REPORTS = $(COMPACT_HOLD_SIGNOFF_OUT)/report.json $(COMPACT_HOLD_MBIST_OUT)/report.json
+release-2.1:
+	@rm -f $(RELEASE_21_SUMMARY) $(RELEASE_21_REPORTS)
+	@for part in $(RELEASE_21_PARTS); do \
+	  echo "release-2.1: $$part"; \
+	  $(MAKE) --no-print-directory $$part; \
+	  echo "$$part exit $$?" >> $(RELEASE_21_SUMMARY); \
+	done
+	@python3 flow/signoff_summary.py --parts $(RELEASE_21_SUMMARY) $(addprefix --report ,$(RELEASE_21_REPORTS))
+
+# Compare release 2.1 with release 2.0 in a table
+# Release 2.0 is not signed off again by release-2.1, so its figures come from the build folder of a run that signed
+# it off (RELEASE_TABLE_20), which also holds its capture timing and hold cell count.
+RELEASE_TABLE_20 ?= $(BUILD)
+RELEASE_TABLE_21 = $(BUILD)/compact_hold/release_table.rst
+.PHONY: release-table-2.1
+release-table-2.1:
+	python3 flow/release_table.py --before-name "Release 2.0" --before-build $(RELEASE_TABLE_20) --before-stage-root compact \
+	  --before-signoff signoff/$(DESIGN_NAME)_compact/report.json --before-mbist signoff_compact_mbist/report.json \
+	  --before-chains compact/checks/scan/chains.json --before-capture-log compact/capture/capture.log \
+	  --before-hold-cells compact/final/hold_cells.json \
+	  --after-name "Release 2.1" --after-build $(BUILD) --after-stage-root compact_hold \
+	  --after-signoff signoff/$(DESIGN_NAME)_compact_hold/report.json --after-mbist signoff_compact_hold_mbist/report.json \
+	  --after-chains compact_hold/checks/scan/chains.json --after-capture-log compact_hold/capture/capture.log \
+	  --after-hold-cells compact_hold/final/hold_cells.json --output $(RELEASE_TABLE_21)
