@@ -42,3 +42,13 @@ hold-cells-picture:
 # Show the summary failing on bad inputs and passing on a small good one
 test-hold-cells:
 	python3 tests/hold_cells/run_tests.py
+
+# Report each SRAM's clock arrival and the worst hold and setup slack of its ports on the final layout
+SRAM_CLOCK_REPORT = $(FINAL_DIR)/sram_clock.rpt
+.PHONY: sram-clock-report
+sram-clock-report:
+	@for file in $(FINAL_DB) $(HOLD_CELLS_SPEF); do \
+	  test -f $$file || { echo "sram_clock: error: $$file is missing, and this target does not build it"; exit 1; }; \
+	done
+	$(call run_layout,$(FINAL_DIR)/sram_clock.log,flow/sram_clock_report.tcl,SRAM_CLOCK_DB=$(FINAL_DB) SRAM_CLOCK_SPEF=$(HOLD_CELLS_SPEF) SRAM_CLOCK_REPORT=$(SRAM_CLOCK_REPORT))
+	@grep -h "^sram_clock" $(FINAL_DIR)/sram_clock.log

@@ -118,7 +118,7 @@ compare-layouts-2.1: $(FINAL_GDS) $(FUNCTIONAL_ECO_FINAL_GDS)
 # step of its own.
 RELEASE_21_PARTS = final signoff-parasitics functional-eco-final compact-final compare-layouts-2.1 compact_hold-final \
                    signoff-compact-hold signoff-compact-hold-mbist checks-compact-hold compact_hold-capture-timing \
-                   compact_hold-hold-cells
+                   compact_hold-hold-cells compact_hold-sram-clock-report
 RELEASE_21_SUMMARY = $(BUILD)/release_2.1_summary.txt
 RELEASE_21_REPORTS = $(COMPACT_HOLD_SIGNOFF_OUT)/report.json $(COMPACT_HOLD_MBIST_OUT)/report.json
 release-2.1:
