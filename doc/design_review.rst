@@ -12,7 +12,9 @@ plan of release 1.1 (result bit 127 flags a saturated solve, made as a
 functional ECO on the layout of release 1.0), whose tests and runs are those of
 the patched copy that the ECO builds (``eco/``). D1 to D4 are the findings on
 the change plan of release 2.0 (the block of release 1.1 laid out again in an
-outline 15% smaller, the layout variant ``compact``).
+outline 15% smaller, the layout variant ``compact``). H1 to H5 are the
+findings on the change plan of release 2.1 (release 2.0's block with fewer
+hold cells, the layout variant ``compact_hold``).
 
 Bench runs are named by their plusargs (``test=...``) and are listed in the
 test plan (Top-level testbench).
@@ -161,3 +163,28 @@ test plan (Top-level testbench).
      - low
      - The settings and documents give 712 rows.
      - The floorplan check's outline line (712 rows) and the floorplan stage's cell and macro areas (16,977 and 19,663 um2).
+   * - H1
+     - Each chain is already stitched west to east inside its band, so its hops are a few um long, and a hop with no skew has about 15 ps of hold at FF, which is the ECO's margin. Reordering hops by clock arrival would remove few cells.
+     - high
+     - The hold cells were counted by class first (run 22). Scan input cells sit on hops between two leaves, where the 5% derate on both unshared branches costs 5 to 10 ps, while the nominal skew is under 1 ps. Release 2.1 restitches each chain's core flops leaf by leaf after the tree is built, keeping each chain's flops, the ring segment and lockup latch, and each synchronizer's stages together.
+     - Run 22's count of scan hops by skew; run 23 (hops between leaves 8,360 to 1,052, scan input cells 5,139 to 1,031); the scan check and the scan shift simulation of all 16 chains on release 2.1's final netlist; run 24's table.
+   * - H2
+     - The kit's macro model gives every input 50 ps of hold, and with the macros on their registers' leaf level each of the 1,992 inputs needs about 40 ps more at FF than its path gives: 7,088 of release 2.0's 12,857 hold cells.
+     - high
+     - For release 2.1 each macro is clocked from a higher level of its leaf's tree, through a copy of that level's buffer placed on it and a buffer beside the macro, at least 45 ps ahead of the leaf at FF on the placement's estimate. The lead is bounded above by the read data's hold at SS, because the macro's 218 ps clock to output does not scale with the corner. The specification's clocking section gives the rule for release 2.1 only.
+     - Sign-off's hold and setup at the release bars and the SRAM-port check in run 24; ``make sram-clock-report`` (input hold at FF, read data hold at SS and FF, setup of both at SS, before and after); the count on release 2.1's final DEF (SRAM input cells 7,088 to 358 in run 23).
+   * - H3
+     - A capture scene or a new clock tree setting in a shared script changes release 2.0's layout, so its DEF no longer equals run 21's. The flow has no TT corner for capture.
+     - medium
+     - Every change is a setting of the variant (``flow/compact_hold.mk``), and the shared scripts keep today's values as defaults. Capture joins the scenes of the clock tree and routing repairs and the ECO's loop that frees ``test_mode`` and ``scan_en``. Capture is judged at SS and FF.
+     - The SHA-256 comparison of the six DEF and GDS files of releases 1.0, 1.1 and 2.0 in run 24 (and two rebuilds of release 2.0 in run 22); ``make capture-timing RELEASE=2.1`` (hold +15.0 ps at FF and +27.3 ps at SS in run 23).
+   * - H4
+     - The checkout held only the first eight digits of release 2.0's digests, and the layout comparison rejects a digest that is not 64 characters long.
+     - medium
+     - Release 2.0 was rebuilt from the checkout before any shared script changed, its digests checked against the eight digits and committed in full (``runs/r21_layouts.sha256``). Run 21's sign-off reports were still in its build folder, so the release table reads them.
+     - The committed digest list; ``make compare-layouts-2.1`` in run 24.
+   * - H5
+     - CI took 20.6 minutes at release 2.0, over its 20-minute aim, and placing release 2.1 in CI would repeat release 2.0's placement, since the two releases share the netlist, outline and placement.
+     - low
+     - Release 2.1 changes nothing up to placement, so CI gains only the hold count's bad-input test (about 1 s), and nothing leaves CI.
+     - The CI time measured on a fresh clone, in run 24's record and the README.
