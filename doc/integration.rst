@@ -13,8 +13,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views of release 1.1 into ``build/views/``,
-and ``make views RELEASE=2.0`` those of release 2.0, the compact layout, into
-``build/compact/views/``.
+``make views RELEASE=2.0`` those of release 2.0, the compact layout, into
+``build/compact/views/``, and ``make views RELEASE=2.1`` those of release 2.1,
+the compact layout with fewer hold cells, into ``build/compact_hold/views/``.
 They come from the final layout of the functional ECO
 (``build/functional_eco/final/``), which adds the result's ``saturated`` flag
 to the signed-off layout of release 1.0 without moving any of its cells. ``make
@@ -89,6 +90,18 @@ Mode        Setup SS   Setup SS     Hold FF    Hold FF
 ``func``    +25.0 ps   +25.0 ps     +13.1 ps   +13.1 ps
 ``mbist``   +25.0 ps   +25.0 ps     +13.1 ps   +13.1 ps
 ``shift``   +194.5 ps  +192.2 ps    +13.4 ps   +13.1 ps
+=========== ========== ============ ========== ============
+
+For release 2.1, on run 23's layout against run 23's sign-off of its
+configuration (``make views RELEASE=2.1``):
+
+=========== ========== ============ ========== ============
+Mode        Setup SS   Setup SS     Hold FF    Hold FF
+            plain SDC  sign-off     plain SDC  sign-off
+=========== ========== ============ ========== ============
+``func``    +29.3 ps   +29.3 ps     +11.1 ps   +11.1 ps
+``mbist``   +29.3 ps   +29.3 ps     +11.1 ps   +11.1 ps
+``shift``   +113.2 ps  +112.7 ps    +11.1 ps   +11.1 ps
 =========== ========== ============ ========== ============
 
 In release 2.0 the register nearest the mean clock arrival sits behind a
@@ -197,6 +210,14 @@ was planned with release 1.1's abstract must be placed and routed to the block
 again. The ports, layers, edges, modes, constraints and timing targets are
 the same.
 
+Release 2.1's abstract equals release 2.0's: the same outline, and each of
+the 644 pins, the supply pins among them, has the same shapes on the same
+layers. Run 23 compared the PIN sections of the two abstracts that ``make
+views`` wrote, text for text after joining white space, with a one-off reading
+that is not a make target. A
+top planned with release 2.0 takes release 2.1 without a new plan, and the
+table above holds for both.
+
 Clocks and resets
 -----------------
 
@@ -211,6 +232,14 @@ both             shift        10,000 ps  driven by the tester with one waveform
 Both clocks enter on the west edge and have their own trees inside the block.
 Their uncertainty was 30 ps for setup and 8 ps for hold. The views give the
 tree delays, so you balance your tree to the block's clock pin with them.
+
+In release 2.1 each SRAM is clocked from a higher level of the ``clk`` tree,
+58 to 106 ps ahead of the registers' mean arrival at FF, so that the macros'
+input hold needs few delay cells (Azurite-AME specification, section Clocks,
+resets and modes). The copies that feed the macros load the tree's upper
+nets, so the registers' mean clock arrival is 24 ps later at FF (202.6 ps)
+and 32 ps later at SS (326.1 ps) than in release 2.0 (run 23, ``make
+sram-clock-report``). Take the latency from release 2.1's own views.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
 synchronized inside the block in its own domain, with synchronous assertion
@@ -377,7 +406,9 @@ high at up to 100 MHz on both clocks with one waveform. The chains of release
 the chain check of run 19). The ``saturated`` flag register joined chain 9,
 which release 1.0 ended with 1,113 (17,803 in all). The compact layout of
 release 2.0 was stitched afresh, into chains of 1,112 to 1,113 flip-flops
-(17,804, run 20). The ASAP7 scan flip-flop has only an
+(17,804, run 20). Release 2.1 keeps release 2.0's chains and their lengths,
+and orders each chain's core flip-flops leaf by leaf of the clock tree, so
+the order inside each chain differs from release 2.0's. The ASAP7 scan flip-flop has only an
 inverted output, so each flip-flop inverts the data that it passes on, and a
 chain returns its input inverted where it holds an odd number of inversions. One lockup latch sits where a
 chain passes from the ``ring_clk`` flip-flops to the ``clk`` flip-flops. The
@@ -395,7 +426,8 @@ synchronizer, ``u_ring_reset.stage[0]``, by 18.8 ps at FF and 27.1 ps at SS.
 Its input delay counts from the mean arrival of ``ring_clk`` at the
 registers, and that flop is clocked 23 ps later than the mean at FF. In
 capture, change ``ring_rst_n`` at least 30 ps after the ``ring_clk`` edge, or
-mask that flop's captured value. Capture was timed again on both layouts
+mask that flop's captured value. Release 2.1 repairs capture hold with the
+other modes, so it needs neither (below). Capture was timed again on both layouts
 with the report's per-port lines taking the worst over every clock group
 (they had taken the first group alone):
 
@@ -416,6 +448,22 @@ Capture holds ``scan_en`` at 0, so that input carries no data then, but its
 path is timed all the same. The hold figure at SS is +19.1 ps in release 1.1
 and -27.1 ps in release 2.0, on the reset path above. Release 1.0's figures
 (run 17) differ from release 1.1's by at most 6.6 ps.
+
+In release 2.1 the capture scenes are among those of every hold repair, so no
+path fails and no tester restriction applies (run 23, ``make capture-timing
+RELEASE=2.1``):
+
+=============================== ================ ===============
+Paths                           Setup at SS 2.1  Hold at FF 2.1
+=============================== ================ ===============
+All                             +4,645.6 ps      +15.0 ps
+``clk`` to ``ring_clk``         +6,617.5 ps      +22.4 ps
+``ring_clk`` to ``clk``         +4,841.7 ps      +25.7 ps
+From ``rst_n``                  +6,336.2 ps      +22.4 ps
+From ``ring_rst_n``             +6,412.3 ps      +22.6 ps
+=============================== ================ ===============
+
+Its hold at SS is +27.3 ps. The flow has no TT corner for capture.
 
 MBIST
 -----
