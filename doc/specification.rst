@@ -253,9 +253,9 @@ after its last input beat. With both east ready inputs held high, every CU
 meets this bound, back to back. The worst pass overhead is at W = 64, where the
 gradient stage trails the interpolator by one subblock row.
 
-======================================================= ==========
-Per-pass step at W = 64, LANES = 2                      Cycles
-======================================================= ==========
+======================================================== ==========
+Per-pass step at W = 64, LANES = 2                       Cycles
+======================================================== ==========
 Start to first prediction write (vector, fetch, filters) 16
 Interpolation, one 4x4 subblock per 8 cycles             W H / 2
 Gradient tail (one subblock row, 2W + 8)                 136
@@ -263,7 +263,7 @@ Gradient and accumulator pipeline                        16
 Solver, 6-parameter (none on the fourth pass)            76
 Vector update and restart                                7
 Overhead total, against 256                              251
-======================================================= ==========
+======================================================== ==========
 
 The solver therefore has about 76 cycles for a 6 x 6 system. It uses a
 row-parallel multiply-subtract datapath and a reciprocal with a short fixed
@@ -277,13 +277,13 @@ wrapper that holds its BIST multiplexer, input register, read capture register
 and BIST comparator. A read issued to a wrapper in cycle ``t`` is in the
 wrapper's capture register in cycle ``t + 3``.
 
-============ ======= ================== ============================ ===========================================================
-Store        Macros  Kit macro          Word                         Organisation
-============ ======= ================== ============================ ===========================================================
-Reference    2 x 4   fakeram_256x128    twelve 10-bit samples (119:0) row r, word w: macro 2(r mod 2) + (w mod 2), address 4 floor(r/2) + floor(w/2)
-Original     2 x 4   fakeram_256x64     four 10-bit samples, 16-bit fields row r, column c: macro r mod 4, address (W/4) floor(r/4) + floor(c/4)
-Prediction   4       fakeram_256x64     four 14-bit samples (55:0)   subblock slot s, row r: macro r, address s
-============ ======= ================== ============================ ===========================================================
+============ ======= ================== ==================================== ===========================================================
+Store        Macros  Kit macro          Word                                 Organisation
+============ ======= ================== ==================================== ===========================================================
+Reference    2 x 4   fakeram_256x128    twelve 10-bit samples (119:0)        row r, word w: macro 2(r mod 2) + (w mod 2), address 4 floor(r/2) + floor(w/2)
+Original     2 x 4   fakeram_256x64     four 10-bit samples, 16-bit fields   row r, column c: macro r mod 4, address (W/4) floor(r/4) + floor(c/4)
+Prediction   4       fakeram_256x64     four 14-bit samples (55:0)           subblock slot s, row r: macro r, address s
+============ ======= ================== ==================================== ===========================================================
 
 The prediction store is a circular buffer of 256 subblock slots. Each CU's
 region starts at the slot after the previous CU's region, modulo 256, and

@@ -7,16 +7,16 @@ cells with ``make hold-cells`` and signed off the layout that was kept. Every
 flow stage ran at 8 threads, and a layout from floorplan to GDS took about 11
 minutes. Four layouts were made. The third is the one kept, at commit e7f81f6.
 
-========================================  ======  =======  =====  =====  ===========
-Layout                                    Clock   Routing  ECO    Total  Kept
+========================================  ======  =======  =====  ======  ===========
+Layout                                    Clock   Routing  ECO    Total   Kept
                                           tree
-========================================  ======  =======  =====  =====  ===========
+========================================  ======  =======  =====  ======  ===========
 Release 2.0 (run 22)                      8,708   2,246    1,903  12,857
-1: macro buffer on an upper tree net      6,978   n/a      n/a    n/a    stopped
-2: copy on the ancestor, 60 ps            4,343   3,031    2,093  9,467  no
-3: as 2 at 45 ps, chains by leaf          1,361   2,017    388    3,766  yes
-4: as 3 with repeaters and pads           1,781   1,410    376    3,567  no
-========================================  ======  =======  =====  =====  ===========
+1: macro buffer on an upper tree net      6,978   n/a      n/a    n/a     stopped
+2: copy on the ancestor, 60 ps            4,343   3,031    2,093  9,467   no
+3: as 2 at 45 ps, chains by leaf          1,361   2,017    388    3,766   yes
+4: as 3 with repeaters and pads           1,781   1,410    376    3,567   no
+========================================  ======  =======  =====  ======  ===========
 
 Macro clocks
 ------------
@@ -56,17 +56,17 @@ read data's hold at SS.
 The third layout asks for 45 ps on the estimate. ``make sram-clock-report``
 gives the result on the final layout, against release 2.0 rebuilt:
 
-==========================================  ===========  ===========
-Worst over the 20 macros                    Release 2.0  Release 2.1
-==========================================  ===========  ===========
-Registers' mean clock arrival, FF and SS    178.6, 294.2 202.6, 326.1
-Macro clock arrival at FF                   about 184    97.0 to 145.1
-Input hold at FF (ps)                       +14.9        +17.3
-Read data hold at SS (ps)                   +152.1       +28.6
-Read data hold at FF (ps)                   +168.0       +88.1
-Input setup at SS (ps)                      +592.6       +527.6
-Read data setup at SS (ps)                  +663.5       +732.4
-==========================================  ===========  ===========
+==========================================  ============  ============
+Worst over the 20 macros                    Release 2.0   Release 2.1
+==========================================  ============  ============
+Registers' mean clock arrival, FF and SS    178.6, 294.2  202.6, 326.1
+Macro clock arrival at FF                   about 184     97.0 to 145.1
+Input hold at FF (ps)                       +14.9         +17.3
+Read data hold at SS (ps)                   +152.1        +28.6
+Read data hold at FF (ps)                   +168.0        +88.1
+Input setup at SS (ps)                      +592.6        +527.6
+Read data setup at SS (ps)                  +663.5        +732.4
+==========================================  ============  ============
 
 The loads of the copies on the upper tree nets (2.26 fF each, up to seven on
 one net) make the whole tree about 24 ps later at FF and 32 ps later at SS.
@@ -161,18 +161,17 @@ rows of ``runs/signoff.csv``::
 
 The record check had no rows to compare yet. Against run 21's release 2.0:
 
-================================  ===========  ===========
-Figure                            Release 2.0  This layout
-================================  ===========  ===========
-Setup at SS, func (ps)            +25.0        +29.3
-Hold at FF, TT, SS (ps)           +13.1, +21.8, +11.1, +21.5,
-                                  +29.8        +28.4
-Shift setup at SS (ps)            +192.2       +112.7
-Standard cell area (um2)          20,322       19,605
-Wire length (um)                  1,095,426    1,073,305
-Power, func (mW)                  228.74       228.63
-Drop, func (%)                    1.95         1.95
-================================  ===========  ===========
+================================  ===================  ===================
+Figure                            Release 2.0          This layout
+================================  ===================  ===================
+Setup at SS, func (ps)            +25.0                +29.3
+Hold at FF, TT, SS (ps)           +13.1, +21.8, +29.8  +11.1, +21.5, +28.4
+Shift setup at SS (ps)            +192.2               +112.7
+Standard cell area (um2)          20,322               19,605
+Wire length (um)                  1,095,426            1,073,305
+Power, func (mW)                  228.74               228.63
+Drop, func (%)                    1.95                 1.95
+================================  ===================  ===================
 
 Hold at FF is 2.0 ps lower than release 2.0's and stays above 0. Shift setup
 lost 80 ps because the restitched chains' hops between leaf groups are
