@@ -32,6 +32,9 @@ Run   Stage reached       WNS          TNS        Hold       Overflow  DRC      
 19    release 1.1         +24.5 ps     0          +11.9 ps   0         0          150,887 59,750
 20    compact layout      +25.0 ps     0          +13.1 ps   0         0          152,929 59,887
 21    release 2.0         +25.0 ps     0          +13.1 ps   0         0          152,929 59,887
+22    hold cell count     n/a          n/a        n/a        n/a       n/a        n/a     n/a
+23    hold recovery       +29.3 ps     0          +11.1 ps   0         0          144,238 59,170
+24    release 2.1         +29.3 ps     0          +11.1 ps   0         0          144,238 59,170
 ===== =================== ============ ========== ========== ========= ========== ======= ==========
 
 Areas include the 19,663 um2 of macros. DRC counts the router's own violations
@@ -58,8 +61,11 @@ power check missed its workload, its release sign-off, the second draws
 of DRC windows and mutants, the bench checks for the survivors of those
 draws, the release run of release 1.0, the functional ECO of release
 1.1 on that layout, the release run of release 1.1, the first layout of
-release 2.0 in the compact outline with a trial of a smaller one, and the
-release run of release 2.0.
+release 2.0 in the compact outline with a trial of a smaller one, the
+release run of release 2.0, the count of release 2.0's hold cells by class,
+the layouts of release 2.1 that recover them, and the release run of release
+2.1. Run 22 counted cells and timed nothing, and run 23's figures are the
+sign-off of its third layout, the one kept.
 
 ``runs/signoff.csv`` holds the main figures of run 11, written by the sign-off
 command, and later whole runs are held to it: runs 12, 14 and 17 were within
@@ -67,7 +73,8 @@ command, and later whole runs are held to it: runs 12, 14 and 17 were within
 configuration's figures, written in run 18 from its first layout, and run 19
 was within 2% of both sets. Its rows named ``azurite_ame_compact`` hold the
 compact configuration's figures, written in run 20, and run 21 was held to
-them.
+them. Its rows named ``azurite_ame_compact_hold`` hold release 2.1's, written
+in run 23, and run 24 was held to them.
 
 RTL freeze
 ----------
