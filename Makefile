@@ -1,50 +1,17 @@
 # Azurite-AME build
 
 include flow/config.mk
-
-# Layout variant
-# Releases 1.0 and 1.1 have none. Release 2.0 is the variant compact: the netlist of release 1.1's patched source
-# in a smaller outline, with the settings of flow/compact.mk and a build folder of its own. Release 2.1 is the
-# variant compact_hold, release 2.0 with the hold repair's settings of flow/compact_hold.mk. make compact-TARGET
-# makes TARGET of the variant compact, and so does make TARGET RELEASE=2.0; likewise compact_hold and RELEASE=2.1.
-ifeq ($(RELEASE),2.0)
-VARIANT = compact
-else ifeq ($(RELEASE),2.1)
-VARIANT = compact_hold
-endif
-VARIANT ?=
-ifneq ($(VARIANT),)
-ifeq ($(filter compact compact_hold,$(VARIANT)),)
-$(error VARIANT is empty, compact or compact_hold, not $(VARIANT))
-endif
-include flow/$(VARIANT).mk
-endif
 include tools/tools.mk
 
 BUILD_ROOT ?= build
-BUILD ?= $(BUILD_ROOT)$(if $(VARIANT),/$(VARIANT))
-ROOT_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-
-# Patched source of release 1.1 and its synthesized netlist (flow/functional_eco.mk makes them)
-FUNCTIONAL_ECO_DIR = $(BUILD_ROOT)/functional_eco
-FUNCTIONAL_ECO_SOURCE = $(FUNCTIONAL_ECO_DIR)/source
-FUNCTIONAL_ECO_DESIGN = $(FUNCTIONAL_ECO_SOURCE)/design.json
-FUNCTIONAL_ECO_SYNTH_DIR = $(FUNCTIONAL_ECO_DIR)/synth
-FUNCTIONAL_ECO_NETLIST = $(FUNCTIONAL_ECO_SYNTH_DIR)/$(DESIGN_NAME).v
-FUNCTIONAL_ECO_FILES = $(addprefix $(FUNCTIONAL_ECO_SOURCE)/,$(ROOT_DESIGN_FILES))
-
-# A variant lays out release 1.1's function, never the design description at the root
-ifeq ($(VARIANT),)
-DESIGN_FILES = $(ROOT_DESIGN_FILES)
-else
-DESIGN_FILES = $(FUNCTIONAL_ECO_FILES)
-endif
+BUILD ?= $(BUILD_ROOT)
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)$(if $(VARIANT),_$(VARIANT)).toml
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 
 include flow/stamps.mk
 
-SYNTH_DIR = $(if $(VARIANT),$(FUNCTIONAL_ECO_SYNTH_DIR),$(BUILD)/synth)
+SYNTH_DIR = $(BUILD)/synth
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -67,19 +34,12 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 
 # Synthesize
-# A variant takes the netlist of the patched source, which make functional-eco-synth gives.
-ifeq ($(VARIANT),)
 $(call stage_stamp,synth,,$(DESIGN_FILES) $(SDC_FILES) tools/synth.tcl)
 $(SYNTH_NETLIST): $(call stamp,synth)
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: $(words $(DESIGN_FILES)) files"
 	$(call run_synthesis,$(SYNTH_DIR))
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
-else
-# The build of releases 1.0 and 1.1 makes it, or finds it up to date by its stamps.
-$(SYNTH_NETLIST): FORCE
-	@$(MAKE) --no-print-directory VARIANT= RELEASE=1.1 functional-eco-synth
-endif
 
 # Report cells and area per unit from a synthesis that keeps the units apart
 synth-units: $(DESIGN_FILES) $(SDC_FILES) tools/synth.tcl flow/unit_report.tcl
@@ -113,11 +73,9 @@ early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff_early
 
 # Hold the placed design to the floorplan targets
-# The settings are read from the files in order, the variant's last, so that its outline and starting utilization
-# replace those of releases 1.0 and 1.1.
-FLOORPLAN_SETTINGS = flow/config.mk $(if $(VARIANT),$(or $(VARIANT_SETTINGS),flow/$(VARIANT).mk))
-# A starting utilization that the layout must fail: release 2.0's for releases 1.0 and 1.1, and theirs for 2.0 and 2.1
-FLOORPLAN_WRONG_UTILIZATION = $(if $(VARIANT),52,62)
+FLOORPLAN_SETTINGS = flow/config.mk
+# A starting utilization that the layout must fail
+FLOORPLAN_WRONG_UTILIZATION = 52
 check-floorplan: $(PLACE_DB)
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --config $(FLOORPLAN_SETTINGS) --cell-area $(FLOORPLAN_DIR)/cell_area.rpt \
 	  --lef $(SC_LEF) $(ADDITIONAL_LEFS)
@@ -131,7 +89,7 @@ check-floorplan-final: $(FINAL_GDS)
 # The colour scale tops out at the same density for every layout, so that their maps compare.
 REGION_SCALE = 95
 region_report = python3 flow/placement_report.py $(1) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --picture $(2) --scale $(REGION_SCALE) \
-  --title "$(DESIGN_NAME)$(if $(VARIANT), $(VARIANT)) $(3)" > $(basename $(2)).log 2>&1 || (tail -5 $(basename $(2)).log; exit 1); \
+  --title "$(DESIGN_NAME) $(3)" > $(basename $(2)).log 2>&1 || (tail -5 $(basename $(2)).log; exit 1); \
   grep -h "^placement_report:" $(basename $(2)).log
 
 .PHONY: region-report region-report-final test-region-report
@@ -158,16 +116,12 @@ equivalence: $(PLACE_DB)
 ci-flow: synth floorplan place check-floorplan test-floorplan-check early equivalence
 
 clean:
-	$(if $(VARIANT),rm -rf $(BUILD),rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(BUILD)/views \
-	  $(STAMPS))
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(BUILD)/views \
+	  $(STAMPS)
 
 include flow/later.mk
 include flow/hold_cells.mk
 include checks.mk
-ifeq ($(VARIANT),)
-include flow/functional_eco.mk
-include flow/variants.mk
-endif
 include flow/handoff.mk
 include flow/results.mk
 
@@ -180,11 +134,29 @@ signoff-function:
 model-check:
 	python3 tests/model/check_model.py --quick
 
+# Compare the final layout with a committed digest list, such as a release run's
+LAYOUT_DIGESTS ?=
+.PHONY: compare-layouts test-compare-layouts test-release-table
+compare-layouts:
+	python3 scripts/compare_layouts.py --digests $(LAYOUT_DIGESTS) --build $(BUILD)
+
+# Show the comparison failing on a changed DEF and on a missing GDS
+test-compare-layouts:
+	python3 scripts/compare_layouts.py --test
+
+# Show the release table failing on missing, cut and mismatched inputs
+test-release-table:
+	python3 tests/release_table/run_tests.py
+
+# Run the solver's unit tests, which check its saturation flag against the unit cases, where scaling also saturates
+UNIT_BACK_TARGETS ?= solver solver-bad solver-mutant-row4 solver-mutant-scale
+.PHONY: unit-solver
+unit-solver:
+	$(MAKE) -C tests/unit/back $(UNIT_BACK_TARGETS) BUILD_DIR=$(abspath $(BUILD))/unit/back
+
 # Run every CI check and count the outcomes
 TEST_TARGETS = model-check signoff-function synth floorplan place check-floorplan test-floorplan-check \
-               early equivalence checks test-checks signoff-eco-function functional-eco-unit \
-               compact-place compact-check-floorplan compact-test-floorplan-check compact-early compact-equivalence \
-               test-compare-layouts test-release-table test-hold-cells
+               early equivalence checks test-checks unit-solver test-compare-layouts test-release-table test-hold-cells
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)
 

@@ -33,10 +33,13 @@ export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7
 export SYNTH_HIERARCHICAL = 1
 
 # Floorplan
-export CORE_UTILIZATION = 52
-# The outline frozen with the RTL, which the utilization sized at 52.01% on the netlist of run 4
-export DIE_AREA = 0 0 339.984 213.840
-export CORE_AREA = 2.16 2.16 337.824 211.680
+# The core is 712 rows of 0.27 um (89 steps of the 2.16 um snap) high and 1.6 times that wide on the 0.432 um
+# grid, inside a 2.16 um margin: die 311.904 x 196.560 um (61,308 um2).
+export DIE_AREA = 0 0 311.904 196.560
+export CORE_AREA = 2.16 2.16 309.744 194.400
+# Starting utilization: cells of the synthesized netlist and macros over the core, which the floorplan check holds
+# within one point
+export CORE_UTILIZATION = 62.0
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 1.08
 export PLACE_SITE = asap7sc7p5t

@@ -2,6 +2,9 @@
 #
 # The hold-repair stage of release 1.0 is called eco (flow/eco.tcl, build/eco). This file holds the functional
 # ECO on the final database of release 1.0, whose targets all start with functional-eco.
+#
+# The Makefile no longer includes it, because the patches are part of the sources since release 2.2. It runs at
+# commit 0135daf (release 2.1), after make final.
 
 # The folders of the patched source and its netlist are named in the Makefile, which the layout variants share.
 FUNCTIONAL_ECO_PATCHES = $(sort $(wildcard eco/*.patch))

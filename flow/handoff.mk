@@ -6,42 +6,13 @@ VIEWS_SDC_DIR = $(VIEWS_DIR)/timing_constraints
 FINAL_SPEF ?= $(FINAL_DIR)/$(DESIGN_NAME).spef
 
 # Release that the views deliver
-# Release 1.1 is the functional ECO on the final database of release 1.0, which make views RELEASE=1.0 delivers,
-# make views RELEASE=2.0 delivers the compact layout, and RELEASE=2.1 its hold recovery.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+RELEASE = 2.2
 HANDOFF_STAGE = final
 HANDOFF_DB = $(FINAL_DB)
 HANDOFF_GDS = $(FINAL_GDS)
 HANDOFF_NETLIST = $(FINAL_NETLIST)
 HANDOFF_SPEF = $(FINAL_SPEF)
 HANDOFF_SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN_NAME)
-else ifeq ($(RELEASE),1.1)
-HANDOFF_STAGE = functional_eco_final
-HANDOFF_DB = $(FUNCTIONAL_ECO_FINAL_DB)
-HANDOFF_GDS = $(FUNCTIONAL_ECO_FINAL_GDS)
-HANDOFF_NETLIST = $(FUNCTIONAL_ECO_FINAL_NETLIST)
-HANDOFF_SPEF = $(FUNCTIONAL_ECO_FINAL_SPEF)
-HANDOFF_SIGNOFF_OUT = $(FUNCTIONAL_ECO_SIGNOFF_OUT)
-else ifeq ($(RELEASE),2.0)
-# Release 2.0 is the final database of the variant compact, whose make this is (the Makefile sets the variant).
-HANDOFF_STAGE = final
-HANDOFF_DB = $(FINAL_DB)
-HANDOFF_GDS = $(FINAL_GDS)
-HANDOFF_NETLIST = $(FINAL_NETLIST)
-HANDOFF_SPEF = $(FINAL_SPEF)
-HANDOFF_SIGNOFF_OUT = $(BUILD_ROOT)/signoff/$(DESIGN_NAME)_compact
-else ifeq ($(RELEASE),2.1)
-# Release 2.1 is the final database of the variant compact_hold.
-HANDOFF_STAGE = final
-HANDOFF_DB = $(FINAL_DB)
-HANDOFF_GDS = $(FINAL_GDS)
-HANDOFF_NETLIST = $(FINAL_NETLIST)
-HANDOFF_SPEF = $(FINAL_SPEF)
-HANDOFF_SIGNOFF_OUT = $(BUILD_ROOT)/signoff/$(DESIGN_NAME)_compact_hold
-else
-$(error RELEASE is 1.0, 1.1, 2.0 or 2.1, not $(RELEASE))
-endif
 VIEWS_LEF = $(VIEWS_DIR)/$(DESIGN_NAME).lef
 VIEWS_LIBS = $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
 VIEWS_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .v .spef)
@@ -219,15 +190,9 @@ checks-final:
 
 # Rebuild to GDS, sign off and check, and fail at the end on any miss
 # Each part runs whatever the earlier ones gave, so one run shows every miss.
-# The functional ECO of release 1.1 follows on the final database of release 1.0, and the compact layouts of
-# releases 2.0 and 2.1 after it, each with its own configuration.
-SIGNOFF_PARTS = final signoff-main signoff-mbist checks-final functional-eco-final signoff-eco signoff-eco-mbist \
-                checks-functional-eco compact-final signoff-compact signoff-compact-mbist checks-compact \
-                compact_hold-final signoff-compact-hold signoff-compact-hold-mbist checks-compact-hold
-SIGNOFF_REPORTS = $(SIGNOFF_MAIN_OUT)/report.json $(SIGNOFF_MBIST_OUT)/report.json \
-                  $(FUNCTIONAL_ECO_SIGNOFF_OUT)/report.json $(FUNCTIONAL_ECO_MBIST_OUT)/report.json \
-                  $(COMPACT_SIGNOFF_OUT)/report.json $(COMPACT_MBIST_OUT)/report.json \
-                  $(COMPACT_HOLD_SIGNOFF_OUT)/report.json $(COMPACT_HOLD_MBIST_OUT)/report.json
+SIGNOFF_PARTS = final signoff-main signoff-mbist checks-final check-floorplan-final handoff-results capture-timing \
+                hold-cells sram-clock-report
+SIGNOFF_REPORTS = $(SIGNOFF_MAIN_OUT)/report.json $(SIGNOFF_MBIST_OUT)/report.json
 signoff:
 	@rm -f $(SIGNOFF_SUMMARY) $(SIGNOFF_REPORTS)
 	@for part in $(SIGNOFF_PARTS); do \

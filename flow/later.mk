@@ -29,12 +29,16 @@ export CTS_RING_MAX_BUFFERS = 12
 export CTS_RING_LAG = 10
 export CTS_SETUP_MARGIN = 0
 export CTS_HOLD_MARGIN = 5
-# Releases up to 2.0 clock each SRAM from its registers' leaf level and leave scan capture out of the hold repairs.
-# A variant may set an earlier macro clock, in ps at FF, and add the capture scenes.
-export CTS_SRAM_CLOCK_OFFSET ?= 0
-export CTS_SRAM_BRANCH_DELAY ?= 20
-export CTS_SCAN_ORDER ?= place
-export HOLD_REPAIR_CAPTURE ?= 0
+# Each SRAM's clock pin hangs on a higher level of its registers' tree, at least this many ps earlier at FF than
+# their leaf on the placement's wire estimate, so that the 50 ps input hold of the macro model needs few delay
+# cells. The estimate prices the macro's long branch slower than extraction does.
+export CTS_SRAM_CLOCK_OFFSET = 45
+export CTS_SRAM_BRANCH_DELAY = 20
+# Each chain's core flops are stitched again leaf by leaf once the tree is built, so that most hops pay no derate
+# on unshared branches.
+export CTS_SCAN_ORDER = leaf
+# Scan capture joins the scenes of every hold repair.
+export HOLD_REPAIR_CAPTURE = 1
 
 # Routing settings
 export ROUTE_LAYER_ADJUSTMENT = 0.2

@@ -340,6 +340,8 @@ def note_solver(trace, name, product, saturated):
     widths = trace.setdefault("product_bits", {})
     widths[name] = max(widths.get(name, 0), abs(product).bit_length() + 1)
     trace["saturations"] = trace.get("saturations", 0) + saturated
+    kind = "scale_saturations" if name == "scale_product" else "eliminate_saturations"
+    trace[kind] = trace.get(kind, 0) + saturated
 
 
 # Vector update
@@ -369,6 +371,7 @@ class VectorWidths(list):
 class CuResult:
     def __init__(self, desc, vectors, cost, passes, prediction, trace, stats):
         self.desc = desc
+        self.saturated = any(record.get("saturations", 0) for record in trace["passes"])
         self.vectors = vectors
         self.cost = cost
         self.passes = passes
@@ -383,6 +386,8 @@ class CuResult:
         value |= self.cost << 96
         value |= self.passes << 123
         value |= int(self.desc.six_parameter) << 126
+        # Flag a limited solver entry (release 1.1)
+        value |= int(self.saturated) << 127
         return value
 
     def latency_bound(self):
@@ -420,7 +425,10 @@ def run_cu(desc, window, original, keep_trace=False):
         used = 6 if desc.six_parameter else 4
         zero = all(component == 0 for component in update[:used])
         skipped = [k for k, step in enumerate(solver_trace["steps"]) if step["skipped"]]
-        record.update({"theta": theta, "update": update, "update_zero": zero, "skipped": skipped})
+        record.update({"theta": theta, "update": update, "update_zero": zero, "skipped": skipped,
+                       "saturations": solver_trace.get("saturations", 0),
+                       "scale_saturations": solver_trace.get("scale_saturations", 0),
+                       "eliminate_saturations": solver_trace.get("eliminate_saturations", 0)})
         if keep_trace:
             record["solver"] = solver_trace
         stats["updates"].append(update)

@@ -57,6 +57,26 @@ class Staircase:
         return self.base + 0.5 * x + level
 
 
+class LoweredStaircase:
+    """A staircase from row `start` down, with a dark ramp above it that rises a level a row.
+
+    The ramp is flat across, so a solve on it skips the pivots of Gx alone, and its error moves the control points
+    down by the update limit of 16 pel. A 16-row CU then reaches the staircase after one pass for each 16 rows of
+    `start`. The staircase repeats every 16 rows, so it meets the original's row signs as it would at row 0.
+    """
+
+    def __init__(self, staircase, start, base=60.0, slope=1.0):
+        self.staircase = staircase
+        self.start = start
+        self.base = base
+        self.slope = slope
+
+    def value(self, x, y):
+        if y >= self.start:
+            return self.staircase.value(x, y - self.start)
+        return self.base + self.slope * y
+
+
 class RowSigns:
     """Full scale or zero by the sign of each row pair's change, mid-grey where it is zero."""
 
@@ -280,22 +300,61 @@ def rounding():
     return cus
 
 
-def staircase_cu(width, height, step, changes, sign, expect):
-    """A CU at zero motion on a staircase, whose original pushes the solver into saturation."""
+def staircase_cu(width, height, step, changes, sign, passes, limit=None, six=True, start=0):
+    """A CU at zero motion on a staircase, whose original pushes the solver into saturation.
+
+    The solves of the listed passes must saturate and no other, only in elimination, and the last solve must not
+    return a zero update. `limit` is the sign of a sat32 limit that some entry must reach.
+    """
     top = 0.5 * (width - 1) + sum(step + changes[(row // 2) % len(changes)] for row in range(1, height, 2))
     picture = Staircase(step, changes, int((1023 - top) // 2))
-    return Cu(width, height, True, [0] * 6, picture=picture, position=(0, 0), noise=0.0,
-              original_picture=RowSigns(changes, sign), expect={"saturation": expect})
+    if start:
+        picture = LoweredStaircase(picture, start)
+    expect = {"saturated_passes": passes, "scale_passes": [], "saturated_zero_update": False}
+    if limit is not None:
+        expect["saturation"] = limit
+    return Cu(width, height, six, [0] * 6, picture=picture, position=(0, 0), noise=0.0,
+              original_picture=RowSigns(changes, sign), expect=expect)
 
 
 def saturation():
     return [
-        staircase_cu(16, 16, 74, [1, 0, 1, 0, -1, -1, 0, 1], -1, 1),
-        staircase_cu(16, 16, 88, [1, -1, 1, -1, 1, 0, -1, 0], 1, -1),
-        staircase_cu(64, 16, 86, [0, 1, -1, -1, 0, 1, -1, 0], -1, 1),
-        staircase_cu(64, 16, 86, [0, 0, 1, 0, -1, 1, -1, 0], 1, -1),
-        staircase_cu(32, 16, 73, [0, 0, 1, -1, -1, -1, 1, 1], -1, 1),
-        staircase_cu(32, 16, 59, [1, 1, 0, 0, -1, 0, -1, 0], 1, -1),
+        staircase_cu(16, 16, 74, [1, 0, 1, 0, -1, -1, 0, 1], -1, [1], 1),
+        staircase_cu(16, 16, 88, [1, -1, 1, -1, 1, 0, -1, 0], 1, [1], -1),
+        staircase_cu(64, 16, 86, [0, 1, -1, -1, 0, 1, -1, 0], -1, [1], 1),
+        staircase_cu(64, 16, 86, [0, 0, 1, 0, -1, 1, -1, 0], 1, [1], -1),
+        staircase_cu(32, 16, 73, [0, 0, 1, -1, -1, -1, 1, 1], -1, [1], 1),
+        staircase_cu(32, 16, 59, [1, 1, 0, 0, -1, 0, -1, 0], 1, [1], -1),
+    ]
+
+
+def plain_cu(width, six, seed):
+    """A small textured CU with moderate motion, which no solve saturates."""
+    initial = [seed % 7 - 3, 5 - seed % 11, seed % 5 + 2, -(seed % 9), seed % 3 - 6, seed % 13 - 4]
+    true = [value + 10 + seed % 6 for value in initial]
+    return Cu(width, 16, six, initial if six else initial[:4], true if six else true[:4], seed=seed,
+              expect={"saturated_passes": []})
+
+
+# CUs that saturate in a chosen pass, between CUs that never saturate, so that
+# the result flag changes 1, 0, 1, 1, 0, 0, 1, 0, 1, 1, 0, 1, 0 from CU to CU.
+# CU 0 runs four passes and saturates in the first, and CU 1 is plain, for the
+# bench's resets.
+def saturation_mix():
+    return [
+        staircase_cu(16, 16, 74, [1, 0, 1, 0, -1, -1, 0, 1], 1, [1]),
+        plain_cu(16, False, 91),
+        staircase_cu(16, 16, 88, [1, -1, 1, -1, 1, 0, -1, 0], 1, [2], start=16),
+        staircase_cu(16, 16, 74, [1, 0, 1, 0, -1, -1, 0, 1], -1, [1], six=False),
+        plain_cu(32, True, 92),
+        plain_cu(16, True, 93),
+        staircase_cu(16, 16, 86, [0, 0, 1, 0, -1, 1, -1, 0], -1, [3], start=32),
+        plain_cu(16, False, 94),
+        staircase_cu(32, 16, 86, [0, 1, -1, -1, 0, 1, -1, 0], 1, [2], six=False, start=16),
+        staircase_cu(32, 16, 73, [0, 0, 1, -1, -1, -1, 1, 1], 1, [3], start=32),
+        plain_cu(16, True, 95),
+        staircase_cu(16, 16, 74, [1, 0, 1, 0, -1, -1, 0, 1], -1, [3], six=False, start=32),
+        plain_cu(16, False, 96),
     ]
 
 
@@ -320,6 +379,7 @@ CASES = {
     "zero_first": zero_first,
     "rounding": rounding,
     "saturation": saturation,
+    "saturation_mix": saturation_mix,
 }
 
 
@@ -362,6 +422,11 @@ def write_case(name, cus, directory):
         skipped = [record["skipped"] for record in result.trace["passes"] if "skipped" in record]
         if any(skipped):
             print("        skipped pivots per solve %s" % skipped)
+        saturations = [record["saturations"] for record in result.trace["passes"] if "saturations" in record]
+        if any(saturations):
+            scaled = [record["scale_saturations"] for record in result.trace["passes"] if "saturations" in record]
+            print("        saturated entries per solve %s (%s in scaling), result flag %d" % (
+                saturations, scaled, result.saturated))
         if "passes" in cu.expect and result.passes != cu.expect["passes"]:
             problems.append("CU %d ran %d passes, expected %d" % (index, result.passes, cu.expect["passes"]))
         if "edge" in cu.expect and edge_distance(result) > cu.expect["edge"]:
@@ -372,6 +437,23 @@ def write_case(name, cus, directory):
             print("        saturated solver entries of sign %s" % sorted(signs))
             if cu.expect["saturation"] not in signs:
                 problems.append("CU %d reaches no saturation of sign %d" % (index, cu.expect["saturation"]))
+        if "saturated_passes" in cu.expect:
+            passes = [record["pass"] for record in result.trace["passes"] if record.get("saturations")]
+            if passes != cu.expect["saturated_passes"]:
+                problems.append("CU %d saturates in passes %s, expected %s" % (index, passes,
+                                                                               cu.expect["saturated_passes"]))
+        if "scale_passes" in cu.expect:
+            passes = [record["pass"] for record in result.trace["passes"] if record.get("scale_saturations")]
+            if passes != cu.expect["scale_passes"]:
+                problems.append("CU %d saturates in scaling in passes %s, expected %s" % (
+                    index, passes, cu.expect["scale_passes"]))
+        if "saturated_zero_update" in cu.expect:
+            solves = [record for record in result.trace["passes"] if "theta" in record]
+            found = bool(solves) and solves[-1]["update_zero"] and solves[-1]["saturations"] > 0
+            if found != cu.expect["saturated_zero_update"]:
+                problems.append("CU %d %s a zero update from a saturating last solve, expected %s" % (
+                    index, "returns" if found else "does not return", "one" if cu.expect["saturated_zero_update"]
+                    else "none"))
         if "nonzero" in cu.expect and nonzero < cu.expect["nonzero"]:
             problems.append("CU %d has %d non-zero updates, expected %d" % (index, nonzero, cu.expect["nonzero"]))
 

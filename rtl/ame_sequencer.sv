@@ -33,6 +33,7 @@ module ame_sequencer (
     output logic         cu_finish,
 
     input  logic         pass_done,
+    input  logic         solve_saturation,
     input  logic [26:0]  pass_cost,
     input  logic         update_zero,
     input  logic [15:0]  update_dv0x,
@@ -57,6 +58,7 @@ module ame_sequencer (
     logic [2:0]  pass_count;
     logic        finish_now;
     logic [8:0]  subblocks;
+    logic        cu_saturated;
 
     // Add an update to a vector and limit it
     function automatic logic [15:0] clamp_add(input logic [15:0] vector, input logic [15:0] delta);
@@ -162,6 +164,18 @@ module ame_sequencer (
         end
     end
 
+    // Note a limited value in any solve of the CU
+    // The flag runs on the ungated clock, so that it clears in the cycle that starts the next CU.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            cu_saturated <= 1'b0;
+        end else if (state == IDLE && cu_start) begin
+            cu_saturated <= 1'b0;
+        end else if (solve_saturation) begin
+            cu_saturated <= 1'b1;
+        end
+    end
+
     // Build the result word of the last pass
     always_ff @(posedge clk) begin
         if (finish_now) begin
@@ -174,7 +188,7 @@ module ame_sequencer (
             result_word[122:96]  <= pass_cost;
             result_word[125:123] <= pass_count;
             result_word[126]     <= cu_model6;
-            result_word[127]     <= 1'b0;
+            result_word[127]     <= cu_saturated;
         end
     end
 

@@ -14,6 +14,7 @@ module ame_solver (
     input  logic [1079:0] sums,
 
     output logic          pass_done,
+    output logic          saturation,
     output logic          update_zero,
     output logic [15:0]   update_dv0x,
     output logic [15:0]   update_dv0y,
@@ -82,6 +83,8 @@ module ame_solver (
     logic [49:0] scale2_sum;
     logic [49:0] scale2_shifted;
     logic [31:0] scale_result;
+    logic [4:0]  scale_shift;
+    logic        scale_overflow;
     logic        scale3_valid;
     logic [2:0]  scale3_column;
     logic [2:0]  scale3_pivot;
@@ -131,6 +134,11 @@ module ame_solver (
             index = low * 6 - (low * (low - 1)) / 2 + (high - low);
         end
         sum_at = all_sums[40*index +: 40];
+    endfunction
+
+    // Tell whether a value lies outside the 32-bit signed range, from its bits above bit 30
+    function automatic logic overflows(input logic [18:0] upper);
+        overflows = !(upper == {19{1'b0}} || upper == {19{1'b1}});
     endfunction
 
     // Limit a 32-bit signed value
@@ -357,6 +365,26 @@ module ame_solver (
         for (int i = 0; i < ROWS; i++) begin
             eliminate2_shifted[i] = eliminate2_sum[i][65:16];
             eliminate_result[i]   = saturate(eliminate2_shifted[i]);
+        end
+    end
+
+    // Flag a scaled or eliminated entry that is limited
+    // The shifted scale sum leaves the 32-bit range when a bit from position 31 + shift up to 48 differs from its
+    // sign. This is tested on the unshifted sum, so that the flag does not wait for the shifter. Rows 4 and 5 are
+    // eliminated in a 4-parameter CU too, but hold no unknown of its system and do not count.
+    always_comb begin
+        scale_shift = reciprocal_length - 5'd1;
+        scale_overflow = 1'b0;
+        for (int b = 31; b < 49; b++) begin
+            if (6'(b) >= 6'd31 + {1'b0, scale_shift} && scale2_sum[b] != scale2_sum[49]) begin
+                scale_overflow = 1'b1;
+            end
+        end
+        saturation = scale2_valid && scale_overflow;
+        for (int i = 0; i < ROWS; i++) begin
+            if (eliminate2_valid && eliminate2_pivot != i[2:0] && (cu_model6 || i < 4) && overflows(eliminate2_shifted[i][49:31])) begin
+                saturation = 1'b1;
+            end
         end
     end
 

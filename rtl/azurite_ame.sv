@@ -144,6 +144,7 @@ module azurite_ame #(
     logic         pass_done;
     logic [26:0]  pass_cost;
     logic         update_zero;
+    logic         solve_saturation;
     logic [15:0]  update_dv0x;
     logic [15:0]  update_dv0y;
     logic [15:0]  update_dv1x;
@@ -323,6 +324,7 @@ module azurite_ame #(
         .region_end        (region_end),
         .cu_finish         (cu_finish),
         .pass_done         (pass_done),
+        .solve_saturation  (solve_saturation),
         .pass_cost         (pass_cost),
         .update_zero       (update_zero),
         .update_dv0x       (update_dv0x),
@@ -533,6 +535,7 @@ module azurite_ame #(
         .sums_valid     (sums_valid),
         .sums           (sums),
         .pass_done      (pass_done),
+        .saturation     (solve_saturation),
         .update_zero    (update_zero),
         .update_dv0x    (update_dv0x),
         .update_dv0y    (update_dv0y),

@@ -14,36 +14,6 @@ azurite_ame,setup_slack_ns,0.024461
 azurite_ame,synth_cells,119150
 azurite_ame,timed_endpoints,113492
 azurite_ame,wire_length_um,1.04761e+06
-azurite_ame_compact,bench_cu64_cycles,9058
-azurite_ame_compact,bench_mbist_cycles,10258
-azurite_ame_compact,cell_area_um2,20322
-azurite_ame_compact,core_area_um2,59129.9
-azurite_ame_compact,die_area_um2,61307.9
-azurite_ame_compact,excepted_endpoints,1666
-azurite_ame_compact,exceptions,13
-azurite_ame_compact,hold_slack_ns,0.013126
-azurite_ame_compact,max_delays_ns,1
-azurite_ame_compact,period_ns,1.0047
-azurite_ame_compact,power_mw,228.74
-azurite_ame_compact,setup_slack_ns,0.024999
-azurite_ame_compact,synth_cells,121228
-azurite_ame_compact,timed_endpoints,113499
-azurite_ame_compact,wire_length_um,1.09543e+06
-azurite_ame_compact_hold,bench_cu64_cycles,9058
-azurite_ame_compact_hold,bench_mbist_cycles,10258
-azurite_ame_compact_hold,cell_area_um2,19605.4
-azurite_ame_compact_hold,core_area_um2,59129.9
-azurite_ame_compact_hold,die_area_um2,61307.9
-azurite_ame_compact_hold,excepted_endpoints,1666
-azurite_ame_compact_hold,exceptions,13
-azurite_ame_compact_hold,hold_slack_ns,0.011053
-azurite_ame_compact_hold,max_delays_ns,1
-azurite_ame_compact_hold,period_ns,1.0047
-azurite_ame_compact_hold,power_mw,228.631
-azurite_ame_compact_hold,setup_slack_ns,0.029321
-azurite_ame_compact_hold,synth_cells,121228
-azurite_ame_compact_hold,timed_endpoints,113499
-azurite_ame_compact_hold,wire_length_um,1.07331e+06
 azurite_ame_eco,bench_cu64_cycles,9058
 azurite_ame_eco,bench_mbist_cycles,10258
 azurite_ame_eco,cell_area_um2,20177.9

@@ -5,8 +5,7 @@ import argparse
 import re
 import sys
 
-# The starting utilization is the layout's own setting, CORE_UTILIZATION: 52% for releases 1.0 and 1.1, and the
-# figure of the variant's settings for a variant
+# The starting utilization is the layout's own setting, CORE_UTILIZATION
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
@@ -125,7 +124,7 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description="Check the placed floorplan against the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--config", nargs="+", required=True, help="settings files, the variant's last")
+    parser.add_argument("--config", nargs="+", required=True, help="settings files, read in order")
     parser.add_argument("--cell-area", required=True, help="cell area of the synthesized netlist")
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()

@@ -14,6 +14,21 @@ synth = "build/synth/azurite_ame.v"
 def = "build/final/azurite_ame.def"
 gds = "build/final/azurite_ame.gds"
 
+# The outline: at most 85% of the first outline's die of 72,702 um2
+[[goal]]
+figure = "die_area_um2"
+max = 61797
+
+# Fewer cells and wires than the layout in that outline before the hold recovery, whose sign-off in run 21 read
+# 20,322.03 um2 and 1,095,425.74 um
+[[goal]]
+figure = "cell_area_um2"
+max = 20321.99
+
+[[goal]]
+figure = "wire_length_um"
+max = 1095425.7
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -1,6 +1,8 @@
 include = "signoff/azurite_ame.limits.toml"
 design = "build/functional_eco/source/design.json"
 
+# The configuration of release 1.1's functional ECO, which runs at commit 0135daf (release 2.1).
+
 # The block is large for the machine, so every tool gets three times its usual time.
 patience = 3
 

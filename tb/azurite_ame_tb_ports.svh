@@ -12,6 +12,7 @@
   int unsigned result_cycle [MAX_ORDER];
   int unsigned pred_last_cycle [MAX_ORDER];
   bit result_seen [MAX_ORDER];
+  bit result_flag [MAX_ORDER];
   bit result_risen [MAX_ORDER];
   int early_final_cycle [MAX_ORDER];
   bit pred_complete [MAX_ORDER];
@@ -247,6 +248,7 @@
     if (data !== result_mem[cu])
       fail($sformatf("stream CU %0d (case CU %0d) result %h, expected %h", result_pos, cu, data, result_mem[cu]));
     east_beats = east_beats + 1;
+    result_flag[result_pos] = data[127];
     result_seen[result_pos] = 1'b1;
     result_cycle[result_pos] = cycle;
     result_cost[result_pos] = int'(data[122:96]);

@@ -46,9 +46,9 @@
   task automatic report_latencies();
     for (int pos = 0; pos < order_count; pos++)
       if (latency[pos] >= 0)
-        $display("  stream CU %0d (case CU %0d, %0dx%0d, %0d passes): latency %0d of %0d cycles", pos, order[pos],
-                 cu_width[order[pos]], cu_height[order[pos]], cu_passes(order[pos]), latency[pos],
-                 cu_bound(order[pos]));
+        $display("  stream CU %0d (case CU %0d, %0dx%0d, %0d passes, flag %0d): latency %0d of %0d cycles", pos,
+                 order[pos], cu_width[order[pos]], cu_height[order[pos]], cu_passes(order[pos]),
+                 result_mem[order[pos]][127], latency[pos], cu_bound(order[pos]));
   endtask
 
   // Pull the core reset phase_ns after a rising clk edge and wait until its ports are closed
@@ -253,12 +253,17 @@
     reg_expect(ADDRESS_BIST_FAIL, expected_fail, 32'h000f_ffff, "BIST fail bits after a CU");
     reg_expect(ADDRESS_CU_COUNT, 32'd2, 32'hffff_ffff, "CU count after the BIST");
 
-    // Clear the status and fail bits with a core reset
+    // Clear the status and fail bits with a core reset, with a CU waiting at the release
     core_reset_begin(0.3 * clk_period_ns);
+    stream_clear();
+    stream_add(0);
+    west_present();
     core_reset_end(20.0);
     wait_cycles(10);
     reg_expect(ADDRESS_BIST_STATUS, 32'h0, 32'hf, "BIST status after a core reset");
     reg_expect(ADDRESS_BIST_FAIL, 32'h0, 32'h000f_ffff, "BIST fail bits after a core reset");
+    wait_stream(stream_budget());
+    $display("first descriptor taken %0d cycles after the core reset pin rose", desc_cycle[0] - release_cycle);
 
     // Run the test again, which must count its cycles afresh and find the same faults
     $display("second BIST after the core reset");
@@ -293,7 +298,7 @@
   endtask
 
   // Random valid gaps and ready drops
-  task automatic test_backpressure();
+  task automatic backpressure_stream();
     desc_gap_percent = 40;
     ref_gap_percent = 25;
     orig_gap_percent = 35;
@@ -308,7 +313,36 @@
     orig_gap_percent = 0;
     result_drop_percent = 0;
     pred_drop_percent = 0;
+  endtask
+
+  task automatic test_backpressure();
+    int sizes_cus;
+    backpressure_stream();
     reg_expect(ADDRESS_CU_COUNT, case_cus, 32'hffff_ffff, "CU count");
+    sizes_cus = case_cus;
+
+    // Repeat with saturating and plain CUs in turn
+    load_case("saturation_mix");
+    backpressure_stream();
+    reg_expect(ADDRESS_CU_COUNT, sizes_cus + case_cus, 32'hffff_ffff, "CU count after saturation_mix");
+
+    // Hold a plain CU's result while a saturating CU runs its first pass
+    // A result that is not taken holds the engine only at the end of the next CU, so a flag that clears when a
+    // result leaves would clear in mid-CU here.
+    $display("result of a plain CU held while a saturating CU runs");
+    if (result_mem[0][127] !== 1'b1 || result_mem[1][127] !== 1'b0)
+      fail("case saturation_mix does not start with a saturating CU and a plain CU");
+    result_hold = 1'b1;
+    stream_clear();
+    stream_add(1);
+    stream_add(0);
+    watchdog_cycles = cycle + 3 * stream_budget();
+    while (ref_pos < 2 || orig_pos < 2) @(negedge clk);
+    wait_cycles(cu_width[0] * cu_height[0] / 2 + 256);
+    if (result_valid !== 1'b1 || result_pos != 0) fail("the plain CU's result is not held at the port");
+    result_hold = 1'b0;
+    wait_stream(stream_budget());
+    $display("flags %0d and %0d with the first result held", result_flag[0], result_flag[1]);
   endtask
 
   // BIST request with a CU half loaded and a drain held
@@ -616,6 +650,70 @@
     reg_expect(ADDRESS_ID, UNIT_ID, 32'hffff_ffff, "ID after an idle ring reset");
     reg_expect(ADDRESS_CU_COUNT, 32'd4, 32'hffff_ffff, "CU count kept over ring resets");
     test_mode_resets();
+    saturation_flag_resets();
+  endtask
+
+  // Add a CU and put its first beats up before the next rising clk edge
+  // The drivers take a transfer at the falling edge, so the fire flags are set here as the drivers would set them.
+  // That is only right while clk is low; otherwise the drivers put the beats up at the coming falling edge.
+  int unsigned sent_cycle = 0;
+
+  function automatic void stream_add_now(input int cu);
+    stream_add(cu);
+    sent_cycle = cycle;
+    if (clk === 1'b0) begin
+      west_present();
+      desc_fire = desc_valid && desc_ready === 1'b1;
+      ref_fire = ref_valid && ref_ready === 1'b1;
+      orig_fire = orig_valid && orig_ready === 1'b1;
+    end
+  endfunction
+
+  // Saturation flag of result bit 127 across resets
+  task automatic saturation_flag_resets();
+    int pass_cycles;
+    $display("saturation flag across a core reset and a ring reset");
+    load_case("saturation_mix");
+    if (result_mem[0][127] !== 1'b1 || result_mem[1][127] !== 1'b0 || cu_passes(0) < 3)
+      fail("case saturation_mix does not start with a saturating CU of three or more passes and a plain CU");
+    pass_cycles = cu_width[0] * cu_height[0] / 2 + 256;
+
+    // Reset the core after the first pass of a saturating CU
+    stream_clear();
+    stream_add(0);
+    while (ref_pos < 1 || orig_pos < 1) @(negedge clk);
+    wait_cycles(pass_cycles);
+    if (result_pos != 0) fail("the saturating CU finished before the core reset");
+    core_reset_begin(0.45 * clk_period_ns);
+    stream_clear();
+    stream_add(1);
+    west_present();
+    core_reset_end(20.0);
+    check_bounds = 1'b1;
+    wait_stream(stream_budget());
+    check_bounds = 1'b0;
+    $display("first descriptor taken %0d cycles after the core reset pin rose, its flag %0d",
+             desc_cycle[0] - release_cycle, result_flag[0]);
+
+    // Reset the ring alone in mid-CU of a saturating CU, and send the next CU at the release
+    stream_clear();
+    stream_add(0);
+    while (ref_pos < 1 || orig_pos < 1) @(negedge clk);
+    wait_cycles(pass_cycles);
+    ring_reset_begin(0.8);
+    fork
+      ring_reset_end(20.0);
+      begin
+        @(posedge ring_rst_n);
+        stream_add_now(1);
+      end
+    join
+    if (result_pos != 0) fail("the saturating CU finished before the ring reset ended");
+    wait_stream(stream_budget());
+    $display("descriptor sent at the ring reset release taken after %0d cycles", desc_cycle[1] - sent_cycle);
+    $display("flags %0d and %0d across the ring reset", result_flag[0], result_flag[1]);
+    reg_expect(ADDRESS_ID, UNIT_ID, 32'hffff_ffff, "ID after the ring reset");
+    reg_expect(ADDRESS_CU_COUNT, 32'd3, 32'hffff_ffff, "CU count after the flag resets");
   endtask
 
   // Both resets in test mode, where the synchronizers pass the pins straight through
@@ -789,9 +887,26 @@
     crossing_case(1'b0, 1'b0, 1'b0);
     crossing_case(1'b0, 1'b1, 1'b0, 1'b0);
     reset_drop_sweep();
+
+    // Send CUs in the first cycle after a core reset and after a ring reset
+    $display("CUs sent at the release of a core reset and of a ring reset");
+    core_reset_begin(0.4 * clk_period_ns);
     stream_clear();
-    stream_add_case();
+    stream_add(0);
+    west_present();
+    core_reset_end(20.0);
+    while (ref_pos < 1 || orig_pos < 1) @(negedge clk);
+    ring_reset_begin(1.4);
+    fork
+      ring_reset_end(20.0);
+      begin
+        @(posedge ring_rst_n);
+        stream_add_now(1);
+      end
+    join
     wait_stream(stream_budget());
+    $display("descriptor sent at the ring reset release taken after %0d cycles", desc_cycle[1] - sent_cycle);
+    reg_expect(ADDRESS_CU_COUNT, 32'd2, 32'hffff_ffff, "CU count after the last resets");
   endtask
 
   // Registers, hop counts and the next unit

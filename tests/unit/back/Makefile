@@ -10,7 +10,7 @@ SEED ?= 1
 RECIPROCAL_FILES := $(RTL)/ame_reciprocal.sv reciprocal_tb.sv
 BACK_FILES := $(RTL)/ame_reciprocal.sv $(RTL)/ame_solver.sv $(RTL)/ame_accumulator.sv $(RTL)/ame_gradient.sv back_tb.sv
 
-.PHONY: all reciprocal solver solver-bad solver-mutant-row4 back lint verilator
+.PHONY: all reciprocal solver solver-bad solver-mutant-row4 solver-mutant-scale back lint verilator
 
 all: lint reciprocal solver back verilator
 
@@ -59,6 +59,17 @@ solver-mutant-row4:
 	  if [ "$$(cat solver.status)" -ne 0 ] && grep -q "FAIL case [0-9]* theta4" solver.log; then \
 	    echo "solver-mutant-row4: the bench fails on row 4 without saturation, as it must"; \
 	  else echo "solver-mutant-row4: FAIL, the bench passed the solver without row 4's saturation"; exit 1; fi
+
+# Show the bench catching a saturation output that misses every scaled entry
+solver-mutant-scale:
+	@rm -rf $(BUILD_DIR)/solver_mutant_scale && mkdir -p $(BUILD_DIR)/solver_mutant_scale/rtl
+	cp $(RTL)/ame_solver.sv $(BUILD_DIR)/solver_mutant_scale/rtl/
+	patch -s -p1 -d $(BUILD_DIR)/solver_mutant_scale < solver_scale_mutant.patch
+	$(call run_solver,$(BUILD_DIR)/solver_mutant_scale,$(BUILD_DIR)/solver_mutant_scale/rtl/ame_solver.sv)
+	@cd $(BUILD_DIR)/solver_mutant_scale && \
+	  if [ "$$(cat solver.status)" -ne 0 ] && grep -q "FAIL case [0-9]* saturation output 0, the model gives 1 (scaling 1, elimination 0)" solver.log; then \
+	    echo "solver-mutant-scale: the bench fails on the saturation output without scaling, as it must"; \
+	  else echo "solver-mutant-scale: FAIL, the bench passed the saturation output without scaling"; exit 1; fi
 
 back:
 	@mkdir -p $(BUILD_DIR)

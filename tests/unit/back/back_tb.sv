@@ -120,6 +120,7 @@ module back_tb;
         .sums_valid    (sums_valid),
         .sums          (sums),
         .pass_done     (pass_done),
+        .saturation    (),
         .update_zero   (update_zero),
         .update_dv0x   (update_dv[0]),
         .update_dv0y   (update_dv[1]),

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import ame_model as model
 
 
-def pack_sums(matrix, vector):
+def pack_sums(matrix, vector, extra=None):
     n = len(vector)
     full = [[0] * 6 for _ in range(6)]
     right = [0] * 6
@@ -18,6 +18,10 @@ def pack_sums(matrix, vector):
         right[i] = vector[i]
         for j in range(n):
             full[i][j] = matrix[i][j]
+    for i, (coupling, value) in (extra or {}).items():
+        right[i] = value
+        for j in range(n):
+            full[i][j] = full[j][i] = coupling[j]
     values = [full[i][j] for i in range(6) for j in range(i, 6)] + right
     word = 0
     for index, value in enumerate(values):
@@ -25,7 +29,7 @@ def pack_sums(matrix, vector):
     return word
 
 
-def expected_word(desc, matrix, vector, solve):
+def expected_word(desc, matrix, vector, solve, extra=None):
     if not solve:
         theta = [0] * 6
         update = [0] * 6
@@ -33,7 +37,7 @@ def expected_word(desc, matrix, vector, solve):
     else:
         theta = model.solve([row[:] for row in matrix], list(vector))
         update = model.vector_update(desc, theta)
-        theta = theta + [0] * (6 - len(theta))
+        theta = theta + [value for value, _ in extra_rows(matrix, vector, extra)]
         zero = int(all(value == 0 for value in update))
     word = 0
     for i, value in enumerate(theta):
@@ -128,13 +132,46 @@ TOP = (1 << 24) - 1
 BASE = 1 << 20
 
 
+# Eliminate rows 4 and 5 of a 4-parameter solve as the hardware does
+# These rows hold no unknown, but the solver loads them from the sums and eliminates them with every pivot, so
+# theta4, theta5 and their row flags follow them. Each row gives its theta and its flags (bit 0 high, bit 1 low).
+def extra_rows(matrix, vector, extra):
+    n = len(vector)
+    if n == 6:
+        return []
+    trace = {}
+    model.solve([row[:] for row in matrix], list(vector), trace)
+    largest = max([matrix[i][i] for i in range(n)] + [abs(value) for value in vector])
+    rows = []
+    for i in (4, 5):
+        coupling, value = (extra or {}).get(i, ([0] * n, 0))
+        if abs(value).bit_length() > largest.bit_length():
+            sys.exit("solver cases: the right-hand side of row %d changes the normalization" % i)
+        row = [entry >> trace["shift"] for entry in coupling] + [value >> trace["shift"]]
+        if any(not LOW <= entry <= HIGH for entry in row):
+            sys.exit("solver cases: row %d does not load into 32 bits" % i)
+        flags = 0
+        for k, step in enumerate(trace["steps"]):
+            if step["skipped"]:
+                continue
+            for j in range(k + 1, n + 1):
+                raw = row[j] - ((row[k] * step["q"][j - k - 1] + (1 << 15)) >> 16)
+                flags |= int(raw > HIGH) | (int(raw < LOW) << 1)
+                row[j] = model.sat32(raw)
+        rows.append((row[n], flags))
+    return rows
+
+
 # Recompute the raw scaled and eliminated values from the model's trace
-def coverage(matrix, vector):
+# Bits 30 and 31 tell whether the CU's own rows saturated in scaling and in elimination. Their entries must add up
+# to the model's own count of limited values.
+def coverage(matrix, vector, extra=None):
     trace = {}
     model.solve([row[:] for row in matrix], list(vector), trace)
     n = len(vector)
     augmented = [row[:] for row in trace["normalized"]]
     eliminate_positive, eliminate_negative, scale_positive, scale_negative, skip = 0, 0, 0, 0, 0
+    scale_entries, eliminate_entries = 0, 0
     for k, step in enumerate(trace["steps"]):
         if step["skipped"]:
             skip |= 1 << k
@@ -144,6 +181,7 @@ def coverage(matrix, vector):
             raw = (augmented[k][j] * step["reciprocal"] + (1 << (length - 2))) >> (length - 1)
             scale_positive |= (raw > HIGH) << k
             scale_negative |= (raw < LOW) << k
+            scale_entries += not LOW <= raw <= HIGH
         for i in range(n):
             if i == k:
                 continue
@@ -151,8 +189,15 @@ def coverage(matrix, vector):
                 raw = augmented[i][j] - ((augmented[i][k] * step["q"][j - k - 1] + (1 << 15)) >> 16)
                 eliminate_positive |= (raw > HIGH) << i
                 eliminate_negative |= (raw < LOW) << i
+                eliminate_entries += not LOW <= raw <= HIGH
         augmented = [row[:] for row in step["matrix"]]
-    return eliminate_positive | (eliminate_negative << 6) | (scale_positive << 12) | (scale_negative << 18) | (skip << 24)
+    if scale_entries + eliminate_entries != trace.get("saturations", 0):
+        sys.exit("solver cases: %d limited entries against the model's %d" % (scale_entries + eliminate_entries, trace.get("saturations", 0)))
+    for row, (_, flags) in zip((4, 5), extra_rows(matrix, vector, extra)):
+        eliminate_positive |= (flags & 1) << row
+        eliminate_negative |= (flags >> 1) << row
+    return (eliminate_positive | (eliminate_negative << 6) | (scale_positive << 12) | (scale_negative << 18) | (skip << 24)
+            | (int(scale_entries > 0) << 30) | (int(eliminate_entries > 0) << 31))
 
 
 def diagonal_system(value=BASE):
@@ -202,16 +247,55 @@ def skip_case(k):
     return matrix, vector, 1 << (k + 24)
 
 
+# Saturate the scaling of the last row without any elimination
+# Each earlier pivot of 1024 adds 0.44 times its right-hand side to the last row's, so the last row's scaled right-hand
+# side passes 2^31 while the earlier rows keep 2^30 + 0.44 * 2^31 after its elimination.
+def scale_only_case(n, sign):
+    last = n - 1
+    coupling = -sign * 450
+    matrix = [[0] * n for _ in range(n)]
+    vector = [0] * n
+    for k in range(last):
+        matrix[k][k] = 1024
+        matrix[k][last] = matrix[last][k] = coupling
+        vector[k] = TOP
+    matrix[last][last] = 1024 + last * ((coupling * coupling * 64 + (1 << 15)) >> 16) + 4
+    vector[last] = sign * TOP
+    scale_bit = 1 << (last + 12 if sign > 0 else last + 18)
+    return matrix, vector, None, scale_bit | (1 << 30), scale_bit | (3 << 30)
+
+
+# Saturate row 4 or 5 of a 4-parameter solve, whose own rows stay in range
+def extra_row_case(row, sign):
+    matrix = [[0] * 4 for _ in range(4)]
+    for i in range(4):
+        matrix[i][i] = BASE
+    matrix[0][0] = 1024
+    vector = [TOP, 0, 0, 0]
+    extra = {row: ([-sign << 18, 0, 0, 0], 0)}
+    row_bit = 1 << (row if sign > 0 else row + 6)
+    return matrix, vector, extra, row_bit, row_bit | (3 << 30)
+
+
 # Row 4 at pivot 5 is the last step's elimination, which no top-level case has taken out of range.
+# Each case gives the bits that its coverage word must hold within a mask.
 def constructed_cases():
     cases = []
     for t in range(6):
         for sign in (1, -1):
             for k in (t - 1, t + 1):
                 if 0 <= k < 6:
-                    cases.append(eliminate_case(t, k, sign))
-            cases.append(scale_case(t, sign))
-        cases.append(skip_case(t))
+                    matrix, vector, target = eliminate_case(t, k, sign)
+                    cases.append((matrix, vector, None, target, target))
+            matrix, vector, target = scale_case(t, sign)
+            cases.append((matrix, vector, None, target, target))
+        matrix, vector, target = skip_case(t)
+        cases.append((matrix, vector, None, target, target))
+    for sign in (1, -1):
+        cases.append(scale_only_case(6, sign))
+        cases.append(scale_only_case(4, sign))
+        for row in (4, 5):
+            cases.append(extra_row_case(row, sign))
     return cases
 
 
@@ -232,14 +316,15 @@ def main():
 
     # Constructed systems first, each checked for the count that it is built for
     if not arguments.without_constructed:
-        for matrix, vector, target in constructed_cases():
-            word = coverage(matrix, vector)
-            if not word & target:
-                sys.exit("solver cases: a constructed system misses its target %07x" % target)
-            desc = model.Descriptor(2, 2, True, [0] * 6)
-            sums.append(pack_sums(matrix, vector))
-            controls.append(2 | (2 << 2) | (1 << 4) | (1 << 5))
-            expected.append(expected_word(desc, matrix, vector, 1))
+        for matrix, vector, extra, target, mask in constructed_cases():
+            word = coverage(matrix, vector, extra)
+            if word & mask != target:
+                sys.exit("solver cases: a constructed system gives %08x in %08x, not %08x" % (word & mask, mask, target))
+            six = len(vector) == 6
+            desc = model.Descriptor(2, 2, six, [0] * 6)
+            sums.append(pack_sums(matrix, vector, extra))
+            controls.append(2 | (2 << 2) | (int(six) << 4) | (1 << 5))
+            expected.append(expected_word(desc, matrix, vector, 1, extra))
             flags.append(word)
         print("solver cases: %d constructed" % len(sums))
 
@@ -273,6 +358,13 @@ def main():
     for group, name in enumerate(ROW_COUNTS):
         counts = [sum((word >> (6 * group + row)) & 1 for word in flags) for row in range(6)]
         print("solver cases: %-12s %s" % (name, " ".join("%5d" % count for count in counts)))
+
+    # Print the solves that saturate in the CU's own rows
+    scale = [(word >> 30) & 1 for word in flags]
+    eliminate = [(word >> 31) & 1 for word in flags]
+    print("solver cases: solves saturated in scaling %d (%d only there), in elimination %d (%d only there)" % (
+        sum(scale), sum(s and not e for s, e in zip(scale, eliminate)),
+        sum(eliminate), sum(e and not s for s, e in zip(scale, eliminate))))
 
 
 if __name__ == "__main__":

@@ -16,6 +16,7 @@ module solver_tb;
     logic          sums_valid;
     logic [1079:0] sums;
     logic          pass_done;
+    logic          saturation;
     logic          update_zero;
     logic [15:0]   update_dv [6];
 
@@ -42,6 +43,16 @@ module solver_tb;
     string count_names [5] = '{"eliminate +    ", "eliminate -    ", "scale +        ", "scale -        ", "pivot skipped  "};
     int empty_counts;
 
+    // Saturation output of the running solve, and the solves counted by kind
+    logic solve_open;
+    logic saturation_seen;
+    logic saturation_expected;
+    int stray_saturations;
+    int scale_solves;
+    int scale_only_solves;
+    int eliminate_solves;
+    int eliminate_only_solves;
+
     ame_solver dut (
         .clk           (gated_clk),
         .rst_n         (rst_n),
@@ -53,6 +64,7 @@ module solver_tb;
         .sums_valid    (sums_valid),
         .sums          (sums),
         .pass_done     (pass_done),
+        .saturation    (saturation),
         .update_zero   (update_zero),
         .update_dv0x   (update_dv[0]),
         .update_dv0y   (update_dv[1]),
@@ -96,11 +108,31 @@ module solver_tb;
         end
     end
 
+    // Watch the saturation output in every cycle after reset
+    always @(negedge clk) begin
+        if (rst_n && saturation !== 1'b0) begin
+            if (solve_open && saturation === 1'b1) begin
+                saturation_seen = 1'b1;
+            end else begin
+                stray_saturations++;
+                errors++;
+                if (stray_saturations <= 10) $display("FAIL solver: saturation %b outside a solve at %0t", saturation, $time);
+            end
+        end
+    end
+
     // Run every case and compare theta and the update
     initial begin
         errors      = 0;
         cycles_six  = 0;
         cycles_four = 0;
+        solve_open            = 1'b0;
+        saturation_seen       = 1'b0;
+        stray_saturations     = 0;
+        scale_solves          = 0;
+        scale_only_solves     = 0;
+        eliminate_solves      = 0;
+        eliminate_only_solves = 0;
         $readmemh("solver_sums.hex", sums_memory);
         $readmemh("solver_control.hex", control_memory);
         $readmemh("solver_expected.hex", expected_memory);
@@ -129,6 +161,8 @@ module solver_tb;
             scale_positive     = '0;
             scale_negative     = '0;
             pivot_skipped      = '0;
+            saturation_seen    = 1'b0;
+            solve_open         = 1'b1;
             sums           = sums_memory[t];
             cu_width_code  = control_memory[t][1:0];
             cu_height_code = control_memory[t][3:2];
@@ -167,6 +201,22 @@ module solver_tb;
                 errors++;
                 $display("FAIL case %0d update_zero %0b", t, update_zero);
             end
+            solve_open = 1'b0;
+
+            // Compare the saturation output with the model's own rows
+            saturation_expected = |coverage_memory[t][31:30];
+            if (saturation_seen !== saturation_expected) begin
+                errors++;
+                $display("FAIL case %0d saturation output %0b, the model gives %0b (scaling %0b, elimination %0b)", t,
+                         saturation_seen, saturation_expected, coverage_memory[t][30], coverage_memory[t][31]);
+            end
+            if (saturation_seen) begin
+                scale_solves          += coverage_memory[t][30];
+                scale_only_solves     += coverage_memory[t][30] && !coverage_memory[t][31];
+                eliminate_solves      += coverage_memory[t][31];
+                eliminate_only_solves += coverage_memory[t][31] && !coverage_memory[t][30];
+            end
+
             observed = {pivot_skipped, scale_negative, scale_positive, eliminate_negative, eliminate_positive};
             if (observed !== coverage_memory[t][29:0]) begin
                 errors++;
@@ -195,6 +245,16 @@ module solver_tb;
         end
         if (empty_counts != 0) begin
             $display("FAIL solver: %0d of the 30 counts are zero", empty_counts);
+        end
+
+        // Report the flagged solves by kind and fail on a kind that no solve reached
+        // A solve that saturates in both kinds cannot show a missing test of either, so each kind also needs a solve of
+        // its own.
+        $display("solver: saturation flagged in %0d solves in scaling (%0d only there), %0d in elimination (%0d only there)",
+                 scale_solves, scale_only_solves, eliminate_solves, eliminate_only_solves);
+        if (scale_solves == 0 || scale_only_solves == 0 || eliminate_solves == 0 || eliminate_only_solves == 0) begin
+            $display("FAIL solver: a saturation count by kind is zero");
+            empty_counts++;
         end
 
         if (errors == 0 && empty_counts == 0) begin
