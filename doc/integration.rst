@@ -248,6 +248,14 @@ for at least 20 ns (Azurite-AME interface, section Resets), which is five
 ``ring_clk`` periods and lets both ends of the ring crossing see a reset of
 either domain. The reset inputs were bounded to 1 ns with no hold check.
 
+Each reset reaches the other domain only through synchronizers clocked by that
+domain, so both ``clk`` and ``ring_clk`` must run while either reset pin is
+low. With ``clk`` stopped, a ring command for the unit is never answered, and
+the one outstanding command then holds every unit on the ring. With
+``ring_clk`` stopped, a core reset clears only the core end of the ring
+crossing, and the core runs the last held command again. Send no ring command
+to a unit whose ``clk`` is stopped.
+
 Timing exceptions
 -----------------
 

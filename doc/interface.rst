@@ -70,8 +70,8 @@ Input order
 
 The block takes one CU at a time on its west side while the previous CU runs.
 
-1. ``desc_ready`` is high when no accepted CU is still loading and no BIST is
-   requested or running. A descriptor transfer starts the CU's loading.
+1. ``desc_ready`` is high from the next cycle whenever no accepted CU is still
+   loading and no BIST is requested or running. A descriptor transfer starts the CU's loading.
 2. ``ref_ready`` and ``orig_ready`` stay low until the CU's descriptor has been
    accepted. Samples sent earlier are not taken.
 3. The window is sent on ``ref_data`` row by row, ``NW`` words a row and
@@ -117,7 +117,9 @@ section of the Azurite-AME specification defines a saturated solve.
 
 With ``result_ready`` and ``pred_ready`` held high, ``result_valid`` rises at
 most ``N(W * H / 2 + 256) + 6`` cycles after the CU's start, where N is its pass
-count. A result that is not taken holds the engine at the end of the next CU.
+count. The cycles are counted in rising ``clk`` edges, from the edge that
+accepts the later of the CU's two final input beats to the first edge after
+which ``result_valid`` is high. A result that is not taken holds the engine at the end of the next CU.
 
 Prediction drain
 ----------------
@@ -153,8 +155,9 @@ A unit forwards an answer unchanged. It forwards a command whose hop count is
 not zero with the hop count decreased by one. It consumes a command whose hop
 count arrives as zero: nothing leaves for those six bytes, and once the access
 is done the unit sends an answer frame with header ``{1, status, 0000}``, the
-same address, and the read data (or, for a write, the data written). Frames are
-forwarded two ``ring_clk`` cycles after they arrive.
+same address, and the read data (or, for a write, the data written). A byte
+sampled on ``ring_in_data`` at a ``ring_clk`` edge is sampled on
+``ring_out_data`` at the second edge after it, and so is its frame bit.
 
 ====== ==========================================================
 Status Meaning
@@ -179,10 +182,12 @@ Address Name            Access Fields
 0x00    ``ID``          R      0x414D4531
 0x01    ``CONTROL``     W      bit 0: write 1 to request a BIST. Reads 0.
 0x02    ``BIST_STATUS`` R      bit 0 done, bit 1 running, bit 2 requested and waiting
-                               for the block to empty, bit 3 any macro failed
+                               for the block to empty, bit 3 any macro failed. Done is
+                               cleared by the next request and by a core reset.
 0x03    ``BIST_FAIL``   R      bits 19:0, one sticky fail bit a macro (below)
 0x04    ``BIST_CYCLES`` R      clk cycles from the first BIST access to done
-0x05    ``CU_COUNT``    R      results sent since the core reset, modulo 2^32
+0x05    ``CU_COUNT``    R      results transferred (``result_valid`` and ``result_ready``
+                               high at an edge) since the core reset, modulo 2^32
 0x06    ``RING_STATUS`` R      bits 7:0 frames dropped (during an answer, or a command
                                while one is held), bits 15:8 commands dropped by a core
                                reset, both saturating at 255 and cleared by the ring reset
@@ -212,8 +217,12 @@ fourth such edge, ``desc_ready``, ``ref_ready``, ``orig_ready``,
 ``result_valid`` and ``pred_valid`` are low, and no transfer completes until
 the fifth rising edge after ``rst_n`` rises. Every CU, result and prediction in
 the block is then gone, and the first descriptor after the reset starts the
-prediction store at slot 0. A core reset also aborts a BIST and clears its
-status and fail bits.
+prediction store at slot 0. A core reset also aborts a BIST and clears
+``BIST_STATUS``, ``BIST_FAIL`` and ``BIST_CYCLES``.
+
+Each reset reaches the other clock domain only through synchronizers clocked
+by that domain, so both ``clk`` and ``ring_clk`` must run while either reset
+pin is low. No ring command may be sent to a unit whose ``clk`` is stopped.
 
 A ring reset clears the ring node: ``ring_out_frame`` is low from the fourth
 rising ``ring_clk`` edge at which ``ring_rst_n`` is low, a frame in the node is

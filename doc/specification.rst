@@ -88,6 +88,11 @@ point ``(xs + 2, ys + 2)``. The initial centre vector uses ``(W/2, H/2)`` with
 the descriptor's vectors, and gives ``ox = mvcx >> 4`` and ``oy = mvcy >> 4``.
 These stay fixed for the whole CU. Intermediate values need 27 bits.
 
+Vectors are clamped to 16 bits, where VVC clips subblock vectors to 18 bits.
+The block applies no fallback to the centre vector for a vector spread beyond
+VVC's bandwidth limit, because that needs the prediction direction, which the
+descriptor does not carry. The fallback is left to mode decision.
+
 Subblocks are issued in raster order, at most one every 8 cycles.
 
 Reference fetch and interpolation
@@ -190,7 +195,7 @@ in the following exact integer steps. ``>>`` is an arithmetic shift and
       zero, and step ``k`` changes nothing.
    b. Otherwise ``L = bitlen(p)``, ``pn = p >> (L - 16)`` when ``L >= 16`` and
       ``pn = p << (16 - L)`` otherwise, and ``R = floor(2^31 / pn)``, so that
-      ``2^15 <= pn < 2^16`` and ``2^15 < R <= 2^16``.
+      ``2^15 <= pn < 2^16`` and ``2^15 <= R <= 2^16``.
    c. The pivot row is scaled for each column ``j`` from ``k + 1`` to ``n``::
 
           q[j] = sat32((A[k][j] * R + 2^(L-2)) >> (L - 1))
