@@ -72,7 +72,8 @@
       "+test=reset",
       "+test=crossing",
       "+test=ring",
-      "+test=bist_busy"
+      "+test=bist_busy",
+      "+test=bist_race"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,9 +13,10 @@ module ame_mbist (
   output logic [13:0] bist_cycles
 );
 
-  // Select settling and result drain, in cycles
+  // Select settling, result drain and west port closing, in cycles
   localparam logic [2:0] SETTLE_CYCLES = 3'd4;
   localparam logic [2:0] DRAIN_CYCLES = 3'd6;
+  localparam logic [2:0] CLOSE_CYCLES = 3'd2;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -69,10 +70,15 @@ module ame_mbist (
         IDLE: begin
           if (bist_request) begin
             state <= WAIT;
+            delay_count <= CLOSE_CYCLES;
           end
         end
         WAIT: begin
-          if (block_idle) begin
+          // Skip block_idle for the first two cycles. desc_ready falls one cycle after bist_close and block_idle is
+          // registered, so until then it can miss a descriptor taken just after the request.
+          if (delay_count != 3'd0) begin
+            delay_count <= delay_count - 3'd1;
+          end else if (block_idle) begin
             state <= ENTER;
             select_q <= 1'b1;
             delay_count <= SETTLE_CYCLES;

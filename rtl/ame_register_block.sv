@@ -90,7 +90,7 @@ module ame_register_block (
     case (held_address)
       ADDRESS_ID: read_value = IDENTIFIER;
       ADDRESS_CONTROL: read_value = '0;
-      ADDRESS_BIST_STATUS: read_value = {28'd0, |bist_fail, bist_close & ~bist_running, bist_running, bist_finished};
+      ADDRESS_BIST_STATUS: read_value = {28'd0, |bist_fail, bist_close & ~bist_running, bist_running, bist_done | bist_finished};
       ADDRESS_BIST_FAIL: read_value = {12'd0, bist_fail};
       ADDRESS_BIST_CYCLES: read_value = {18'd0, bist_cycles};
       ADDRESS_CU_COUNT: read_value = cu_count;
@@ -136,13 +136,15 @@ module ame_register_block (
   end
 
   // Hold BIST done until the next test starts
+  // Done reads from the pulse as well, because running falls at the edge that raises it, one cycle before
+  // bist_finished is set. A request that lands with the pulse starts a new test, so the clear comes first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_finished <= 1'b0;
-    end else if (bist_done) begin
-      bist_finished <= 1'b1;
     end else if (bist_request && !bist_close) begin
       bist_finished <= 1'b0;
+    end else if (bist_done) begin
+      bist_finished <= 1'b1;
     end
   end
 

@@ -210,6 +210,8 @@ module azurite_ame_tb;
       "crossing": test_crossing();
       "ring": test_ring();
       "bist_busy": test_bist_busy();
+      "bist_race": test_bist_race();
+      "bist_status": test_bist_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

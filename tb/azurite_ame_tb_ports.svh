@@ -366,3 +366,13 @@
       if ((west_open_log[c] & mask) != 3'b000) return int'(c);
     return -1;
   endfunction
+
+  // Count west transfers at the clk edge that takes them
+  int desc_transfers = 0;
+  int west_transfers = 0;
+
+  always @(posedge clk) begin
+    if (desc_valid && desc_ready === 1'b1) desc_transfers <= desc_transfers + 1;
+    west_transfers <= west_transfers + int'(desc_valid && desc_ready === 1'b1) +
+                      int'(ref_valid && ref_ready === 1'b1) + int'(orig_valid && orig_ready === 1'b1);
+  end

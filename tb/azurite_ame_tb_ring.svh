@@ -194,3 +194,90 @@
     end
     fail($sformatf("BIST not done after %0d cycles, status %h", max_cycles, status));
   endtask
+
+  // Read BIST_STATUS back to back until done, after a request
+  // A read samples the register at some cycle between its header and its answer, and the status may only move from
+  // requested to running to done. The request therefore held from the first answer that showed it to the header of
+  // the last read that was not done, and the test ran from the first answer that showed it running to the header of
+  // the last such read. No descriptor may be taken in the first span, and no west beat in the second.
+  int unsigned running_from = 0;
+  int status_reads = 0;
+  string status_trail = "";
+
+  task automatic bist_status_train(input int max_cycles, output logic [31:0] value);
+    logic [2:0] status;
+    bit answered;
+    int stage;
+    int step;
+    int unsigned start;
+    int sent_desc;
+    int sent_west;
+    int waiting_from_desc;
+    int waiting_to_desc;
+    int running_from_west;
+    int running_to_west;
+    logic [3:0] previous;
+    start = cycle;
+    stage = 0;
+    running_from = 0;
+    status_reads = 0;
+    status_trail = "";
+    waiting_from_desc = -1;
+    waiting_to_desc = -1;
+    running_from_west = -1;
+    running_to_west = -1;
+    value = '0;
+    previous = '0;
+    while (stage < 3) begin
+      sent_desc = desc_transfers;
+      sent_west = west_transfers;
+      ring_command(3'd0, ADDRESS_BIST_STATUS, 32'h0, status, value, answered);
+      if (!answered || status != 3'd0) begin
+        fail($sformatf("read %0d of BIST_STATUS answered %0d with status %0d", status_reads, answered, status));
+        return;
+      end
+      status_reads = status_reads + 1;
+
+      // Keep each new value in the trail
+      if (status_reads == 1) status_trail = $sformatf("%0h", value[3:0]);
+      else if (value[3:0] != previous) status_trail = {status_trail, $sformatf(" %0h", value[3:0])};
+      previous = value[3:0];
+
+      case (value[2:0])
+        3'b100: step = 1;
+        3'b010: step = 2;
+        3'b001: step = 3;
+        default: step = 0;
+      endcase
+      if (step == 0)
+        fail($sformatf("BIST_STATUS read %h at read %0d after the request, %0d cycles on (values %s)", value,
+                       status_reads, cycle - start, status_trail));
+      else if (step < stage)
+        fail($sformatf("BIST_STATUS went back to %h at read %0d, %0d cycles on (values %s)", value, status_reads,
+                       cycle - start, status_trail));
+      if (step == 1 || step == 2) begin
+        if (waiting_from_desc < 0) waiting_from_desc = desc_transfers;
+        waiting_to_desc = sent_desc;
+      end
+      if (step == 2) begin
+        if (running_from_west < 0) begin
+          running_from_west = west_transfers;
+          running_from = cycle;
+        end
+        running_to_west = sent_west;
+      end
+      if (step > stage) stage = step;
+      if (stage < 3 && cycle - start > max_cycles) begin
+        fail($sformatf("BIST not done after %0d cycles (values %s)", max_cycles, status_trail));
+        return;
+      end
+    end
+
+    // Check the west ports over the spans that the reads prove
+    if (running_from_west < 0) fail($sformatf("no read saw the BIST running (values %s)", status_trail));
+    if (waiting_to_desc > waiting_from_desc)
+      fail($sformatf("%0d descriptors taken while BIST_STATUS read requested or running",
+                     waiting_to_desc - waiting_from_desc));
+    if (running_to_west > running_from_west)
+      fail($sformatf("%0d west beats taken while BIST_STATUS read running", running_to_west - running_from_west));
+  endtask

@@ -1023,3 +1023,127 @@
       else reg_expect(ADDRESS_CU_COUNT, 32'd2, 32'hffff_ffff, $sformatf("CU count at phase step %0d", k));
     end
   endtask
+
+  // BIST request from an idle block with a descriptor arriving around it
+  // Offset N puts desc_valid up N clk cycles after the bench drives the write's last ring byte, so that it is high
+  // from the rising clk edge N + 1 on. The phase puts the rising ring_clk edges that share of a clk period after a
+  // rising clk edge. A descriptor taken before the test must see its CU finished and drained before the test.
+  localparam int RACE_OFFSETS = 25;
+
+  task automatic bist_race_step(input real phase, input int offset, output bit early);
+    logic [31:0] value;
+    int unsigned driven;
+    stream_clear();
+    watchdog_cycles = cycle + 30000;
+
+    // Align ring_clk to clk
+    @(negedge ring_clk);
+    ring_align_ns = phase * clk_period_ns;
+    @(posedge ring_clk);
+
+    // Write CONTROL and offer the CU at the offset
+    fork
+      reg_write(ADDRESS_CONTROL, 32'h1);
+      begin
+        wait (ring_in_frame === 1'b1);
+        repeat (5) @(negedge ring_clk);
+        driven = cycle;
+        if (offset == 0) begin
+          stream_add_now(0);
+        end else begin
+          repeat (offset) @(posedge clk);
+          stream_add(0);
+        end
+      end
+    join
+
+    // Follow the test, then the CU
+    bist_status_train(15000, value);
+    if (value[3:0] != 4'b0001) fail($sformatf("BIST status %h after the test", value));
+    wait_stream(stream_budget());
+    reg_expect(ADDRESS_BIST_FAIL, 32'h0, 32'h000f_ffff, "BIST fail bits");
+    early = desc_taken[0] && desc_cycle[0] < running_from;
+    if (early && (result_cycle[0] >= running_from || pred_last_cycle[0] >= running_from))
+      fail($sformatf("offset %0d: descriptor taken at +%0d, before the test (running at +%0d), %s", offset,
+                     desc_cycle[0] - driven, running_from - driven,
+                     $sformatf("its result at +%0d and drain at +%0d", result_cycle[0] - driven,
+                               pred_last_cycle[0] - driven)));
+    $display("offset %2d, phase %0.2f: descriptor at +%0d, %s the test (running at +%0d), result at +%0d, status %s",
+             offset, phase, desc_cycle[0] - driven, early ? "before" : "after", running_from - driven,
+             result_cycle[0] - driven, status_trail);
+  endtask
+
+  // Request race, then the status at the end of the test
+  task automatic test_bist_race();
+    real phases [3];
+    string failed;
+    int errors_before;
+    int taken_before;
+    bit early;
+    $display("BIST requests with a descriptor offered 0 to %0d cycles after the last ring byte", RACE_OFFSETS - 1);
+    phases = '{0.15, 0.45, 0.8};
+    failed = "";
+    taken_before = 0;
+    for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+      errors_before = error_count;
+      bist_race_step(phases[offset % 3], offset, early);
+      if (early) taken_before = taken_before + 1;
+      if (error_count != errors_before) failed = {failed, $sformatf(" %0d", offset)};
+    end
+    $display("%0d BIST requests, %0d with the descriptor taken before the test", RACE_OFFSETS, taken_before);
+    if (failed.len() > 0) $display("failing offsets:%s", failed);
+    reg_expect(ADDRESS_CU_COUNT, RACE_OFFSETS, 32'hffff_ffff, "CU count after the requests");
+    test_bist_status();
+  endtask
+
+  // BIST_STATUS read back to back across the end of the test
+  // The first test gives the read period, and the read train of each later test starts one clk cycle later than
+  // the last, so that over one period a read lands in every clk cycle around the end.
+  task automatic test_bist_status();
+    logic [31:0] value;
+    real phases [3];
+    int steps;
+    int period;
+    int errors_before;
+    int unsigned written;
+    int unsigned train_start;
+    logic [31:0] cus;
+    string failed;
+    $display("BIST_STATUS read back to back across the end of the test");
+    reg_read(ADDRESS_CU_COUNT, cus);
+    phases = '{0.25, 0.55, 0.85};
+    failed = "";
+    steps = 1;
+    for (int step = 0; step < steps; step++) begin
+      errors_before = error_count;
+      watchdog_cycles = cycle + 30000;
+
+      // Request the test at a fixed phase
+      @(negedge ring_clk);
+      ring_align_ns = phases[step % 3] * clk_period_ns;
+      @(posedge ring_clk);
+      reg_write(ADDRESS_CONTROL, 32'h1);
+      written = cycle;
+
+      // Start the reads step clk cycles later
+      @(negedge ring_clk);
+      ring_align_ns = (step + phases[step % 3]) * clk_period_ns;
+      @(posedge ring_clk);
+      train_start = cycle;
+      bist_status_train(15000, value);
+      if (value[3:0] != 4'b0001) fail($sformatf("BIST status %h after the test", value));
+      $display("step %2d: %0d reads from +%0d, done read at +%0d cycles after the write, BIST_STATUS %s", step,
+               status_reads, train_start - written, cycle - written, status_trail);
+      if (error_count != errors_before) failed = {failed, $sformatf(" %0d", step)};
+
+      // Step over one read period and a little more
+      if (step == 0) begin
+        period = (cycle - train_start + status_reads - 1) / status_reads;
+        steps = period + 4;
+        $display("a read takes up to %0d clk cycles, so %0d tests follow", period, steps - 1);
+      end
+    end
+    if (failed.len() > 0) $display("failing steps:%s", failed);
+    reg_expect(ADDRESS_BIST_FAIL, 32'h0, 32'h000f_ffff, "BIST fail bits");
+    reg_expect(ADDRESS_CU_COUNT, cus, 32'hffff_ffff, "CU count");
+  endtask
