@@ -66,7 +66,7 @@
       "+test=mbist +fakeram_fault_writes=20 +fakeram_fault_from_ns=100",
       "+test=mbist +fakeram_coupling_address=200",
       "+test=sizes",
-      "+test=cases +cases=degenerate,zero_first,saturation,saturation_mix,edges,rounding",
+      "+test=cases +cases=degenerate,zero_first,saturation,saturation_mix,edges,rounding,vector_ties",
       "+test=sequence",
       "+test=backpressure +seed=1",
       "+test=reset",

@@ -79,13 +79,16 @@ For a point ``(xc, yc)`` in CU coordinates::
 
     tx  = (v0x << 7) + dHorX * xc + dVerX * yc
     ty  = (v0y << 7) + dHorY * xc + dVerY * yc
-    mvx = clamp16((tx + 64) >> 7)
-    mvy = clamp16((ty + 64) >> 7)
+    mvx = clamp16((tx + 64 - (tx >= 0)) >> 7)
+    mvy = clamp16((ty + 64 - (ty >= 0)) >> 7)
 
-where ``>>`` is an arithmetic shift (floor) and ``clamp16`` limits to
-[-32768, 32767]. A subblock whose top-left sample is ``(xs, ys)`` uses the
-point ``(xs + 2, ys + 2)``. The initial centre vector uses ``(W/2, H/2)`` with
-the descriptor's vectors, and gives ``ox = mvcx >> 4`` and ``oy = mvcy >> 4``.
+where ``>>`` is an arithmetic shift (floor), a comparison counts as 1 or 0, and
+``clamp16`` limits to [-32768, 32767]. This is the rounding process for motion
+vectors of ITU-T H.266, so a sum halfway between two 1/16 pel steps rounds
+toward zero (tx = 64 gives 0, tx = -64 gives 0). A subblock whose top-left
+sample is ``(xs, ys)`` uses the point ``(xs + 2, ys + 2)``. The initial centre
+vector uses ``(W/2, H/2)`` with the descriptor's vectors and the same rounding,
+and gives ``ox = mvcx >> 4`` and ``oy = mvcy >> 4``.
 These stay fixed for the whole CU. Intermediate values need 27 bits.
 
 Vectors are clamped to 16 bits, where VVC clips subblock vectors to 18 bits.

@@ -133,12 +133,17 @@ def affine_deltas(desc, vectors):
     return dhor_x, dhor_y, dver_x, dver_y
 
 
+def round_vector(value):
+    """Round 1/128 pel to 1/16 pel as H.266 rounds motion vectors, halves toward zero."""
+    return (value + 64 - (value >= 0)) >> 7
+
+
 def point_vector(desc, vectors, xc, yc, widths=None):
     dhor_x, dhor_y, dver_x, dver_y = affine_deltas(desc, vectors)
     tx = (vectors[0] << 7) + dhor_x * xc + dver_x * yc
     ty = (vectors[1] << 7) + dhor_y * xc + dver_y * yc
-    mvx = (tx + 64) >> 7
-    mvy = (ty + 64) >> 7
+    mvx = round_vector(tx)
+    mvy = round_vector(ty)
     if widths is not None:
         widths.append(max(abs(dhor_x), abs(dhor_y), abs(dver_x), abs(dver_y), abs(tx), abs(ty)))
         widths.clamped += mvx != clamp16(mvx) or mvy != clamp16(mvy)

@@ -9,8 +9,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from ame_model import (UPDATE_LIMIT, Descriptor, Ramp, Texture, make_original, make_window, original_beats,
-                       predict, prediction_beats, reference_beats, run_cu, window_offset)
+from ame_model import (UPDATE_LIMIT, Descriptor, Ramp, Texture, affine_deltas, clamp16, make_original, make_window,
+                       original_beats, predict, prediction_beats, reference_beats, round_vector, run_cu,
+                       window_offset)
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 SIZE_CODES = {16: 0, 32: 1, 64: 2}
@@ -87,6 +88,18 @@ class RowSigns:
     def value(self, x, y):
         change = self.sign * self.changes[(int(math.floor(max(y, 0))) // 2) % len(self.changes)]
         return 1023 if change > 0 else 0 if change < 0 else 512
+
+
+class RandomSamples:
+    """Uniform random 10-bit samples, repeating every 256 samples in each direction."""
+
+    def __init__(self, seed, size=256):
+        generator = random.Random(seed)
+        self.size = size
+        self.rows = [[generator.getrandbits(10) for _ in range(size)] for _ in range(size)]
+
+    def value(self, x, y):
+        return self.rows[int(math.floor(y)) % self.size][int(math.floor(x)) % self.size]
 
 
 class Cu:
@@ -282,10 +295,10 @@ def edge_distance(result):
     return best
 
 
-# CUs whose update sums pass within 100/65536 of a rounding boundary, found by
-# scanning drawn_cu(0) to drawn_cu(1199), and CUs with a large brightness step.
-ROUNDING_EDGE_CUS = [48, 137, 176, 205, 233, 255, 300, 350, 364, 381, 437, 523, 528, 545, 600, 631, 634, 757,
-                     775, 803, 847, 857, 874, 970, 1006, 1014, 1026, 1050, 1109, 1110]
+# The first 30 of drawn_cu(0) to drawn_cu(1199) whose update sums pass within
+# 32/65536 of a rounding boundary, and CUs with a large brightness step.
+ROUNDING_EDGE_CUS = [15, 28, 48, 176, 184, 205, 233, 263, 312, 350, 381, 389, 424, 498, 523, 528, 593, 600, 624,
+                     653, 655, 803, 849, 857, 877, 970, 975, 1005, 1006, 1026]
 BRIGHTNESS_CUS = [5, 7, 23, 30, 34, 35, 71, 84, 98, 105]
 
 
@@ -358,6 +371,80 @@ def saturation_mix():
     ]
 
 
+def tie_kinds(desc):
+    """Kinds of halfway points among the subblock points and the centre at the descriptor's vectors.
+
+    ``x+`` is a subblock point whose tx lies halfway between two 1/16 pel steps above zero, ``x-`` one below zero,
+    and ``y+`` and ``y-`` the same for ty. ``limit`` is a halfway point whose rounded vector lies beyond the 16-bit
+    range. ``offset x+`` is a halfway centre tx above zero that rounds down to phase 15, and ``offset x-`` one
+    below zero that rounds up to phase 0, so that rounding the other way would move the window offset by one
+    sample. ``offset y+`` and ``offset y-`` are the same for ty.
+    """
+    dhor_x, dhor_y, dver_x, dver_y = affine_deltas(desc, desc.vectors)
+
+    def sums(xc, yc):
+        return ((desc.vectors[0] << 7) + dhor_x * xc + dver_x * yc,
+                (desc.vectors[1] << 7) + dhor_y * xc + dver_y * yc)
+
+    kinds = set()
+    for ys in range(0, desc.height, 4):
+        for xs in range(0, desc.width, 4):
+            for axis, value in zip("xy", sums(xs + 2, ys + 2)):
+                if value & 127 == 64:
+                    kinds.add(axis + ("+" if value > 0 else "-"))
+                    if clamp16(round_vector(value)) != round_vector(value):
+                        kinds.add("limit")
+    for axis, value in zip("xy", sums(desc.width // 2, desc.height // 2)):
+        if value & 127 == 64 and value > 0 and round_vector(value) & 15 == 15:
+            kinds.add("offset %s+" % axis)
+        if value & 127 == 64 and value < 0 and round_vector(value) & 15 == 0:
+            kinds.add("offset %s-" % axis)
+    return kinds
+
+
+def tie_cu(width, height, six, vectors, seed, kinds, expect=None):
+    """A CU on random samples whose original is its own prediction, so that it stops after one pass."""
+    expect = dict(expect or {}, passes=1, ties=kinds)
+    return Cu(width, height, six, vectors, picture=RandomSamples(seed), position=(16, 32), noise=0.0, seed=seed,
+              original="prediction", expect=expect)
+
+
+# CUs with subblock points or a centre halfway between two 1/16 pel steps,
+# where a vector that is rounded up instead of toward zero changes the
+# prediction. A control-point difference that is an odd multiple of W/4 gives
+# a tie in every subblock column.
+def vector_ties():
+    return [
+        tie_cu(16, 16, True, [0, 0, 4, 0, 0, 0], 18, {"x+"}, {"cost": 776}),
+        tie_cu(16, 16, True, [-1, 0, 3, 0, -1, 0], 101, {"x+", "x-"}),
+        tie_cu(16, 16, True, [0, 0, 0, 4, 0, 0], 102, {"y+"}),
+        tie_cu(16, 16, True, [3, -2, 3, -2, -1, -6], 103, {"x+", "x-", "y-"}),
+        tie_cu(16, 16, False, [0, 0, 4, 0], 104, {"x+", "y+"}),
+        tie_cu(16, 16, False, [5, -3, 5, 1], 105, {"x+", "y+", "y-"}),
+        tie_cu(32, 16, False, [0, 0, 8, 0], 106, {"x+", "y+"}),
+        tie_cu(32, 32, True, [0, 0, 8, 0, 0, 8], 107, {"x+", "y+"}),
+        tie_cu(64, 64, True, [2, 1, 18, 1, 2, -15], 108, {"x+", "y+", "y-"}),
+        tie_cu(64, 16, True, [-6, 3, -22, 3, -6, 7], 109, {"x-", "y+"}),
+        tie_cu(16, 64, True, [0, 0, 4, 0, 0, -16], 110, {"x+", "y-"}),
+
+        # centre halfway, window offset moved
+        tie_cu(16, 16, True, [15, 15, 16, 16, 15, 15], 111, {"offset x+", "offset y+"}),
+        tie_cu(32, 32, False, [31, -1, 32, -1], 112, {"offset x+"}),
+        tie_cu(64, 64, True, [15, -3, 16, 13, 15, -3], 113, {"offset x+", "y+", "y-"}),
+        tie_cu(16, 16, True, [-16, -16, -17, -16, -16, -17], 117, {"offset x-", "offset y-"}),
+        tie_cu(32, 32, False, [-32, -16, -33, -16], 118, {"offset x-", "offset y-"}),
+
+        # below the 16-bit limit
+        tie_cu(16, 16, False, [-32768, 0, -32768, 4], 114, {"limit", "x-", "y+"}),
+
+        # textured, four passes from halfway starting points
+        Cu(16, 16, True, [0, 0, 4, 0, 0, 4], [10, -6, 18, -2, 8, 6], picture=Texture(115), seed=115,
+           expect={"ties": {"x+", "y+"}}),
+        Cu(32, 16, False, [-4, 2, 4, 2], [-14, 10, -4, 12], picture=Texture(116), seed=116,
+           expect={"ties": {"x+", "x-", "y+"}}),
+    ]
+
+
 def saturated_signs(result):
     """Signs of the entries that the solver left at a limit of sat32, over every solve of the CU."""
     signs = set()
@@ -380,6 +467,7 @@ CASES = {
     "rounding": rounding,
     "saturation": saturation,
     "saturation_mix": saturation_mix,
+    "vector_ties": vector_ties,
 }
 
 
@@ -454,6 +542,14 @@ def write_case(name, cus, directory):
                 problems.append("CU %d %s a zero update from a saturating last solve, expected %s" % (
                     index, "returns" if found else "does not return", "one" if cu.expect["saturated_zero_update"]
                     else "none"))
+        if "ties" in cu.expect:
+            kinds = tie_kinds(cu.desc)
+            print("        halfway points %s" % sorted(kinds))
+            if not cu.expect["ties"] <= kinds:
+                problems.append("CU %d has halfway points %s, expected %s" % (index, sorted(kinds),
+                                                                              sorted(cu.expect["ties"])))
+        if "cost" in cu.expect and result.cost != cu.expect["cost"]:
+            problems.append("CU %d costs %d, expected %d" % (index, result.cost, cu.expect["cost"]))
         if "nonzero" in cu.expect and nonzero < cu.expect["nonzero"]:
             problems.append("CU %d has %d non-zero updates, expected %d" % (index, nonzero, cu.expect["nonzero"]))
 

@@ -66,8 +66,18 @@ module ame_vector_stage (
 
     logic [15:0]        vector_x;
     logic [15:0]        vector_y;
+    logic               vector_x_up;
+    logic               vector_y_up;
+    logic [15:0]        centre_vector_x;
+    logic [15:0]        centre_vector_y;
+    logic               centre_x_up;
+    logic               centre_y_up;
     logic [11:0]        offset_x;
     logic [11:0]        offset_y;
+    logic               offset_x_up;
+    logic               offset_y_up;
+    logic               sample_x_up;
+    logic               sample_y_up;
     logic signed [13:0] column_next;
     logic signed [13:0] row_next;
 
@@ -82,6 +92,15 @@ module ame_vector_stage (
         end else begin
             clamp16 = scaled[15:0];
         end
+    endfunction
+
+    // Flag a negative sum that lies halfway between two 1/16 pel steps
+    // The sums carry 63 in place of the half step, so such a sum is one short of the next step and rounds up
+    // toward zero. Below the 16-bit range the limit already gives the result.
+    function automatic logic round_up(input logic signed [29:0] value);
+        logic signed [22:0] scaled;
+        scaled = 23'(value >>> 7);
+        round_up = value[29] && (&value[6:0]) && (scaled >= -23'sd32768);
     endfunction
 
     // Widen a vector difference and scale it
@@ -106,8 +125,8 @@ module ame_vector_stage (
                                     : horizontal_x;
 
     // Sum the points of subblock 0 and of the CU centre, rounding included
-    assign base_x   = {{7{cu_v0x[15]}}, cu_v0x, 7'd64};
-    assign base_y   = {{7{cu_v0y[15]}}, cu_v0y, 7'd64};
+    assign base_x   = {{7{cu_v0x[15]}}, cu_v0x, 7'd63};
+    assign base_y   = {{7{cu_v0y[15]}}, cu_v0y, 7'd63};
     assign first_x  = base_x + scaled(horizontal_x, 4'd4 - {2'd0, width_code})
                              + scaled(vertical_x, 4'd4 - {2'd0, vertical_code});
     assign first_y  = base_y + scaled(horizontal_y, 4'd4 - {2'd0, width_code})
@@ -129,15 +148,30 @@ module ame_vector_stage (
         end
     end
 
-    // Derive the next subblock's window position and phase
-    assign vector_x    = clamp16(point_x);
-    assign vector_y    = clamp16(point_y);
-    assign offset_x    = 12'(clamp16(centre_x) >> 4);
-    assign offset_y    = 12'(clamp16(centre_y) >> 4);
+    // Round the subblock and centre vectors
+    assign vector_x        = clamp16(point_x);
+    assign vector_y        = clamp16(point_y);
+    assign vector_x_up     = round_up(point_x);
+    assign vector_y_up     = round_up(point_y);
+    assign centre_vector_x = clamp16(centre_x);
+    assign centre_vector_y = clamp16(centre_y);
+    assign centre_x_up     = round_up(centre_x);
+    assign centre_y_up     = round_up(centre_y);
+
+    // Carry a round-up past the phase into the whole samples
+    assign sample_x_up = vector_x_up && (&vector_x[3:0]);
+    assign sample_y_up = vector_y_up && (&vector_y[3:0]);
+    assign offset_x    = centre_vector_x[15:4];
+    assign offset_y    = centre_vector_y[15:4];
+    assign offset_x_up = centre_x_up && (&centre_vector_x[3:0]);
+    assign offset_y_up = centre_y_up && (&centre_vector_y[3:0]);
+
+    // Derive the next subblock's window position
+    // The round-ups enter the sum as carries, so no separate increment follows the limit.
     assign column_next = {{2{vector_x[15]}}, vector_x[15:4]} - {{2{offset_x[11]}}, offset_x}
-                         + {8'd0, column, 2'd0} + 14'sd14;
+                         + {8'd0, column, 2'd0} + 14'sd14 + 14'(sample_x_up) - 14'(offset_x_up);
     assign row_next    = {{2{vector_y[15]}}, vector_y[15:4]} - {{2{offset_y[11]}}, offset_y}
-                         + {8'd0, row, 2'd0} + 14'sd30;
+                         + {8'd0, row, 2'd0} + 14'sd30 + 14'(sample_y_up) - 14'(offset_y_up);
 
     // Issue at most one subblock every 8 cycles into a free slot
     assign subblock_issue = loaded && issue_enable && (spacing == 3'd0);
@@ -207,8 +241,8 @@ module ame_vector_stage (
         if (load) begin
             subblock_column <= column_next;
             subblock_row    <= row_next;
-            subblock_fx     <= vector_x[3:0];
-            subblock_fy     <= vector_y[3:0];
+            subblock_fx     <= vector_x[3:0] + {3'd0, vector_x_up};
+            subblock_fy     <= vector_y[3:0] + {3'd0, vector_y_up};
             subblock_last   <= (column == last_column) && (row == last_row);
         end
     end

@@ -118,6 +118,11 @@
     return (value < -32768) ? -32768 : (value > 32767) ? 32767 : value;
   endfunction
 
+  // Round 1/128 pel to 1/16 pel, halves toward zero
+  function automatic longint round_vector(input longint value);
+    return (value + 64 - ((value >= 0) ? 1 : 0)) >>> 7;
+  endfunction
+
   function automatic int clamp_range(input int value, input int low, input int high);
     return (value < low) ? low : (value > high) ? high : value;
   endfunction
@@ -142,8 +147,8 @@
       dvx = -dhy;
       dvy = dhx;
     end
-    mvx = clamp16((v[0] * 128 + dhx * xc + dvx * yc + 64) >>> 7);
-    mvy = clamp16((v[1] * 128 + dhy * xc + dvy * yc + 64) >>> 7);
+    mvx = clamp16(round_vector(v[0] * 128 + dhx * xc + dvx * yc));
+    mvy = clamp16(round_vector(v[1] * 128 + dhy * xc + dvy * yc));
   endfunction
 
   function automatic int window_sample(input int cu, input int row, input int column);

@@ -12,8 +12,8 @@ import numpy
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
 import ame_model
-from ame_model import (Descriptor, Texture, Window, make_original, make_window, run_cu, solve,
-                       window_offset)
+from ame_model import (Descriptor, Texture, Window, make_original, make_window, round_vector, run_cu, solve,
+                       subblock_vectors, window_offset)
 
 CLAIMS = {
     "h": 1 << 15,
@@ -256,6 +256,24 @@ def check_convergence(checker, count, seed, extra_passes):
     checker.expect(statistics.median(per_pass[1]) > statistics.median(finals), "no progress over passes")
 
 
+# Vector rounding
+
+def check_rounding(checker):
+    print("rounding: subblock vectors to the nearest 1/16 pel, halves toward zero")
+    for value in range(-8192, 8193):
+        rounded = round_vector(value)
+        checker.expect(rounded == -round_vector(-value), "rounding of %d is not symmetric" % value)
+        checker.expect(abs(value - 128 * rounded) <= 64, "%d rounds to %d" % (value, rounded))
+        if abs(value) & 127 == 64:
+            checker.expect(abs(rounded) == abs(value) >> 7, "%d rounds away from zero" % value)
+
+    # Check the halfway columns of a 16x16 CU with v1x four steps right of v0x
+    desc = Descriptor(0, 0, True, [0, 0, 4, 0, 0, 0])
+    columns = [mvx for xs, ys, mvx, mvy in subblock_vectors(desc, desc.vectors) if ys == 0]
+    checker.expect(columns == [0, 1, 2, 3], "halfway columns give %s" % columns)
+    print("  halfway columns of v1x = 4 at W = 16 give %s" % columns)
+
+
 # Fetch coverage
 
 def check_fetch(checker):
@@ -293,6 +311,7 @@ def main():
     scale = 1 if arguments.quick else 4
     checker = Checker()
     check_fetch(checker)
+    check_rounding(checker)
     check_widths(checker, 10 * scale, 1)
     check_solver(checker, 100 * scale, 2)
     check_case_systems(checker, 3)

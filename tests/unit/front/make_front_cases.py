@@ -41,7 +41,17 @@ def limit16(value):
     return model.clamp16(value)
 
 
-def vector_set(kind, generator):
+def vector_set(kind, generator, wc=0, hc=0):
+    if kind == "halfway":
+        # Differences that are odd multiples of W/4 and H/4 put subblock sums halfway between 1/16 pel steps
+        v = [generator.randrange(-200, 200), generator.randrange(-200, 200)]
+        across = [generator.choice([-3, -1, 1, 3]) * (4 << wc) * generator.randrange(2) for _ in range(2)]
+        down = [generator.choice([-3, -1, 1, 3]) * (4 << hc) * generator.randrange(2) for _ in range(2)]
+        return [v[0], v[1], v[0] + across[0], v[1] + across[1], v[0] + down[0], v[1] + down[1]]
+    if kind == "centre":
+        # A one-step difference puts the centre halfway, and v0 ending in phase 15 moves the window offset
+        v = [16 * generator.randrange(0, 120) + 15, 16 * generator.randrange(0, 120) + 15]
+        return [v[0], v[1], v[0] + 1, v[1], v[0], v[1] + 1]
     if kind == "translate":
         v = [generator.randrange(-2000, 2000), generator.randrange(-2000, 2000)]
         return [v[0], v[1], v[0], v[1], v[0], v[1]]
@@ -62,6 +72,22 @@ def later_vectors(vectors, kind, generator):
     return [limit16(vectors[i] + generator.randrange(-300, 300)) for i in range(6)]
 
 
+def count_halfway(counts, desc):
+    """Count the first pass's subblock sums and centre sums that lie halfway between 1/16 pel steps."""
+    dhor_x, dhor_y, dver_x, dver_y = model.affine_deltas(desc, desc.vectors)
+    for yc in range(2, desc.height, 4):
+        for xc in range(2, desc.width, 4):
+            for value in ((desc.vectors[0] << 7) + dhor_x * xc + dver_x * yc,
+                          (desc.vectors[1] << 7) + dhor_y * xc + dver_y * yc):
+                if value & 127 == 64:
+                    counts["subblocks"] += 1
+                    counts["above zero"] += value > 0
+    xc, yc = desc.width // 2, desc.height // 2
+    for value in ((desc.vectors[0] << 7) + dhor_x * xc + dver_x * yc,
+                  (desc.vectors[1] << 7) + dhor_y * xc + dver_y * yc):
+        counts["centres"] += value & 127 == 64
+
+
 def build(seed, out_dir, count):
     generator = random.Random(seed)
     plan = []
@@ -77,6 +103,12 @@ def build(seed, out_dir, count):
         (1, 1, 1, "near", "checker"),
         (2, 1, 0, "translate", "stripes"),
         (0, 2, 1, "spread", "checker"),
+        (0, 0, 1, "halfway", "random"),
+        (1, 2, 1, "halfway", "random"),
+        (2, 1, 0, "halfway", "random"),
+        (0, 0, 1, "centre", "random"),
+        (1, 1, 0, "centre", "random"),
+        (2, 2, 1, "centre", "random"),
     ]
     while len(plan) < count:
         plan.append((generator.randrange(3), generator.randrange(3), generator.randrange(2),
@@ -90,12 +122,14 @@ def build(seed, out_dir, count):
     phases_x = set()
     phases_y = set()
     edges = {"left": 0, "right": 0, "top": 0, "bottom": 0}
+    halfway = {"subblocks": 0, "above zero": 0, "centres": 0}
     for cu, (wc, hc, six, kind, style) in enumerate(plan):
-        vectors = vector_set(kind, generator)
+        vectors = vector_set(kind, generator, wc, hc)
         desc = model.Descriptor(wc, hc, six, vectors)
         window = random_window(desc, generator, style)
         images.append(bank_image(desc, window, generator))
         ox, oy = model.window_offset(desc)
+        count_halfway(halfway, desc)
         pass_count = 1 if desc.width * desc.height == 4096 and cu % 3 else generator.randrange(1, 5)
         current = list(vectors)
         for number in range(pass_count):
@@ -134,12 +168,14 @@ def build(seed, out_dir, count):
     print("front cases: %d CUs, %d passes, %d row writes" % (len(plan), len(passes), len(writes)))
     print("front cases: fx phases %d of 16, fy phases %d of 16" % (len(phases_x), len(phases_y)))
     print("front cases: clamped subblocks left %(left)d right %(right)d top %(top)d bottom %(bottom)d" % edges)
+    print("front cases: halfway sums in first passes, subblocks %(subblocks)d (%(above zero)d above zero), "
+          "centres %(centres)d" % halfway)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the front end unit cases")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--count", type=int, default=32)
+    parser.add_argument("--count", type=int, default=40)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     build(arguments.seed, arguments.out, arguments.count)
