@@ -48,7 +48,9 @@ foreach line $written {
   lappend lines $line
 }
 
-# Find the register clock pins that a clock port reaches through buffers alone
+# Find the register clock pins that a clock port reaches through buffers and inverters alone
+# The tree builder may drive a branch with an inverter pair. A register behind an odd count is skipped where
+# its arrival is read, since it takes no rising edge.
 proc ungated_clock_pins {port} {
   set block [ord::get_db_block]
   set nets [list [[$block findBTerm $port] getNet]]
@@ -60,7 +62,7 @@ proc ungated_clock_pins {port} {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^BUF} $master]} {
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
