@@ -14,7 +14,11 @@ the patched copy that the ECO builds (``eco/``). D1 to D4 are the findings on
 the change plan of release 2.0 (the block of release 1.1 laid out again in an
 outline 15% smaller, the layout variant ``compact``). H1 to H5 are the
 findings on the change plan of release 2.1 (release 2.0's block with fewer
-hold cells, the layout variant ``compact_hold``).
+hold cells, the layout variant ``compact_hold``). The make targets that rows D
+and H name for releases 2.0 and 2.1 (``compact-*``, ``compact_hold-*``,
+``release-2.0``, ``release-2.1``, ``compare-layouts-2.1``) run at commit
+0135daf. F1 to F3 are the faults of the RTL that release 2.2 repairs, found at
+the ports of release 2.1 and present since release 1.0.
 
 Bench runs are named by their plusargs (``test=...``) and are listed in the
 test plan (Top-level testbench).
@@ -188,3 +192,18 @@ test plan (Top-level testbench).
      - low
      - Release 2.1 changes nothing up to placement, so CI gains only the hold count's bad-input test (about 1 s), and nothing leaves CI.
      - The CI time measured on a fresh clone, in run 24's record and the README.
+   * - F1
+     - From an idle block, a descriptor offered 11 or 12 ``clk`` cycles after the ring write of ``CONTROL`` = 1 is taken at one of the two edges after the request pulse, because ``desc_ready`` is registered from ``bist_close``, and the controller's registered ``block_idle`` was formed before the descriptor showed in ``loading``. The test then runs over the CU's sample writes: one pass, cost 0, the descriptor's vectors and a lost prediction.
+     - high
+     - The BIST controller judges ``block_idle`` only after two cycles in its wait state, when the value it reads was formed after ``desc_ready`` fell, so the test starts only after an edge at which ``desc_ready`` was low and no descriptor was taken since. The same lag was sought in every west transfer and idle term. The two cycles follow the two register stages between ``bist_close`` and the ports, and a change to either must change them.
+     - ``test=bist_race``: descriptor arrival swept over 25 offsets at three ``ring_clk`` phases, with results, predictions and west transfers checked against the ``BIST_STATUS`` spans; it failed at offsets 14 and 15 on the earlier RTL (run 25).
+   * - F2
+     - The vector stage rounds with ``(t + 64) >> 7``, so a positive sum halfway between two 1/16 pel steps rounds up, where VVC rounds it toward zero. A 16x16 6-parameter CU with ``v1 = (4, 0)`` on its own VVC prediction runs four passes and returns refined vectors in place of one pass, the vectors sent and cost 776.
+     - high
+     - Every point of the vector stage, the centre vector included, rounds with ``(t + 64 - (t >= 0)) >> 7``, and so do the model, the testbench's own vector stage and the front unit bench. The specification's Vector stage gives the one formula. The cases were regenerated.
+     - Case ``vector_ties`` in ``test=cases`` (ties of both signs in x and y, every width and height, centre ties, a tie below the 16-bit limit), which failed on the earlier RTL; the model check's rounding test; the front unit bench (run 25).
+   * - F3
+     - The BIST controller drops ``bist_running`` at the edge of its ``bist_done`` pulse, and the register block sets its done bit one edge later, so one read in a few at the end of a test returns 0, which is what an aborted test leaves.
+     - medium
+     - ``BIST_STATUS.done`` reads the pulse or the held bit, and a request in the pulse's cycle clears the held bit rather than leaving done set through the new test. Requested to running and the final ``BIST_FAIL`` and ``BIST_CYCLES`` at done were checked for the same gap.
+     - The second part of ``test=bist_race`` (``test=bist_status`` alone): read trains stepped one ``clk`` cycle at a time across the end of 80 tests, every read requested, running or done in that order; it failed at 2 of 80 steps on the earlier RTL (run 25).

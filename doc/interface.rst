@@ -107,13 +107,11 @@ Bits         Field
 122:96       cost of the last pass, sum of ``|16 O - P|``
 125:123      pass count, 1 to 4
 126          model, as in the descriptor
-127          ``saturated``: 1 when a solve of the CU saturated (new in release 1.1,
-             0 in release 1.0)
+127          ``saturated``: 1 when a solve of the CU saturated
 ============ =====================================================================
 
-Release 1.1 changes only bit 127. The other fields, the latency bound, the
-prediction drain and the ring registers are those of release 1.0. The Solver
-section of the Azurite-AME specification defines a saturated solve.
+The Solver section of the Azurite-AME specification defines a saturated
+solve.
 
 With ``result_ready`` and ``pred_ready`` held high, ``result_valid`` rises at
 most ``N(W * H / 2 + 256) + 6`` cycles after the CU's start, where N is its pass

@@ -153,7 +153,7 @@ reports each result sent with ``result_sent``, which ``CU_COUNT`` counts. The
 drain reads the prediction store through ``drain_request``, ``drain_grant``,
 ``drain_available``, ``drain_data_valid`` and ``drain_data``.
 
-In release 1.1 the solver also raises ``saturation`` in each cycle in which its
+The solver also raises ``saturation`` in each cycle in which its
 scale or elimination stage limits an entry of the CU's own system. The
 sequencer holds a ``cu_saturated`` flag on the ungated clock, clears it at each
 CU start and at a core reset, sets it on ``saturation`` and copies it into bit

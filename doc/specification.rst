@@ -214,7 +214,7 @@ in the following exact integer steps. ``>>`` is an arithmetic shift and
 3. ``theta[k]`` is ``A[k][n]`` for a pivot that was not skipped, and 0
    otherwise. It carries 16 fraction bits.
 
-New in release 1.1: a solve saturates when any ``sat32`` of step 2c or 2d
+A solve saturates when any ``sat32`` of step 2c or 2d
 limits its argument, that is when the exact value lies outside
 [-2^31, 2^31 - 1]. Only the ``n`` rows and ``n + 1`` columns of the CU's own
 system count, so rows 4 and 5, which the 4-parameter hardware also eliminates,
@@ -338,14 +338,12 @@ reopen only after release. Every stage clock gate is forced open while its
 domain is in reset, so that registers behind a closed gate still reset. In
 ``test_mode`` the synchronizer outputs follow the reset pins directly.
 
-Each SRAM's clock pin has a buffer of its own. In releases 1.0 to 2.0 that
-buffer shares the input of the earliest leaf buffer near the macro, so the
-macro is clocked with its registers. In release 2.1 the buffer is fed from a
-higher level of the same tree, so the macro is clocked at least 45 ps ahead of
-that leaf at FF on the placement's wire estimate. The lead meets most of the
-50 ps input hold of the macro model, and the read data, which the macro gives
-218 ps after its clock at every corner, still meets hold at SS at the
-registers that capture it. This rule holds for release 2.1 only.
+Each SRAM's clock pin has a buffer of its own, fed from a higher level of its
+registers' tree than their leaf, so the macro is clocked at least 45 ps ahead
+of that leaf at FF on the placement's wire estimate. The lead meets most of
+the 50 ps input hold of the macro model, and the read data, which the macro
+gives 218 ps after its clock at every corner, still meets hold at SS at the
+registers that capture it.
 
 A reset pin must be held low for at least 20 ns, which is five ``ring_clk``
 periods and more than four ``clk`` cycles. This lets both ends of the ring
@@ -369,10 +367,9 @@ Test structures
 ---------------
 
 Full scan uses 16 chains, balanced within 5% and stitched by placement from
-``scan_in`` on the west edge to ``scan_out`` on the east edge. In release 2.1
-each chain keeps its flops, and once the clock tree is built its core flops
-are stitched again leaf by leaf from west to east, so that most hops join two
-flops of one leaf. A chain that
+``scan_in`` on the west edge to ``scan_out`` on the east edge. Once the clock
+tree is built, each chain's core flops are stitched again leaf by leaf from
+west to east, so that most hops join two flops of one leaf. A chain that
 changes clock domain gets a lockup latch. Synchronizer stages are stitched
 consecutively and never end a chain. The clock gates are ASAP7 ``ICGx*`` cells
 behind ``ame_clock_gate``, one for each stage enable (vector, fetch and
@@ -405,20 +402,21 @@ is empty.
 Floorplan
 ---------
 
-The outline is sized from the first synthesis. 16,916 um2 of cells and
-19,663 um2 of macros at 52% utilization need 70,343 um2 of core. At an aspect
-of 1.6, long side east-west, and with the height rounded to whole rows of
-0.216 um times ten, the core is 335.664 x 209.520 um (52.01%), inside a die
-with a 2.16 um margin all round.
+The first outline was sized from the first synthesis: 16,916 um2 of cells and
+19,663 um2 of macros at 52% utilization needed 70,343 um2 of core, inside a
+die of 339.984 x 213.840 um (72,702 um2). The outline is 15% smaller, of the
+same 1.6:1 shape, long side east-west. Its core is 712 rows high, 307.584 x
+192.240 um, inside a die of 311.904 x 196.560 um (61,308 um2) with a 2.16 um
+margin all round, at 62.0% starting utilization.
 
 =========================== =====================================================
 Region                      Contents
 =========================== =====================================================
-West strip (86 um)          port registers, ring node, register block, reset synchronizers
-North row, west part        reference store, four facing pairs, x 88.6 to 287.4 um
+West strip (58.4 um)        port registers, ring node, register block, reset synchronizers
+North row, west part        reference store, four facing pairs, x 60.5 to 259.3 um
 North row, east part        prediction store, two stacks of two, facing across one channel
 South row, west part        original store, four facing pairs below the reference pairs
-Spine (83.5 um high)        vector stage, fetch and interpolator under the reference row,
+Spine (63.2 um high)        vector stage, fetch and interpolator under the reference row,
                             then gradient, MBIST, accumulators, solver and sequencer
 East edge                   result and drain registers, below the prediction stacks
 =========================== =====================================================
@@ -434,14 +432,6 @@ Every macro keeps a 1.5 um halo, and every macro but the lower one of each
 prediction stack is flush with the north or south core edge. The lower
 prediction macros sit 3.024 um below the upper ones, which is 3 um rounded up
 to the 48 nm M4 track pitch so that their pins stay on the routing tracks.
-
-Release 2.0 lays out the same netlist, with release 1.1's function, in an
-outline 15% smaller of the same shape. Its core is 712 rows high, 307.584 x
-192.240 um, inside a die of 311.904 x 196.560 um (61,308 um2, at most 85% of
-release 1.0's 72,702 um2), at 61.97% starting utilization. The macro
-arrangement, channels, halos, orientations and pin edges are those above, and
-only the west strip (58.4 um), the spine (63.2 um high) and the east edge
-below the prediction stacks (104.6 um) are shorter.
 
 West ports enter on the west edge and east ports leave on the east edge below
 the prediction stacks. Data therefore flows west to east along the spine, and

@@ -35,9 +35,14 @@ Run   Stage reached       WNS          TNS        Hold       Overflow  DRC      
 22    hold cell count     n/a          n/a        n/a        n/a       n/a        n/a     n/a
 23    hold recovery       +29.3 ps     0          +11.1 ps   0         0          144,238 59,170
 24    release 2.1         +29.3 ps     0          +11.1 ps   0         0          144,238 59,170
+25    RTL repair          n/a          n/a        n/a        n/a       n/a        n/a     n/a
+26    release 2.2         +30.8 ps     0          +11.1 ps   0         0          133,096 n/a
 ===== =================== ============ ========== ========== ========= ========== ======= ==========
 
-Areas include the 19,663 um2 of macros. DRC counts the router's own violations
+Areas include the 19,663 um2 of macros. Run 26 gives no area, because the
+earlier rows' figure could not be derived again from its reports; its cell
+area is 19,391 um2 of standard cells (sign-off), and its cell count is
+sign-off's count of placed cells. DRC counts the router's own violations
 until the sign-off deck has run; run 7's, 11's, 12's and 13's layouts also
 passed the deck, and run 14 signed off run 13's layout. Run 5's, 7's, 8's and
 11's to 14's and 17's timing figures are sign-off's slack check, worst over
@@ -63,18 +68,20 @@ draws, the release run of release 1.0, the functional ECO of release
 1.1 on that layout, the release run of release 1.1, the first layout of
 release 2.0 in the compact outline with a trial of a smaller one, the
 release run of release 2.0, the count of release 2.0's hold cells by class,
-the layouts of release 2.1 that recover them, and the release run of release
-2.1. Run 22 counted cells and timed nothing, and run 23's figures are the
-sign-off of its third layout, the one kept.
+the layouts of release 2.1 that recover them, the release run of release
+2.1, the repair of three RTL faults, and the release run of release 2.2. Run
+22 counted cells and timed nothing, run 23's figures are the sign-off of its
+third layout, the one kept, and run 25 changed the RTL and ran only the
+function checks.
 
 ``runs/signoff.csv`` holds the main figures of run 11, written by the sign-off
 command, and later whole runs are held to it: runs 12, 14 and 17 were within
 2% of every figure. Its rows named ``azurite_ame_eco`` hold the ECO
 configuration's figures, written in run 18 from its first layout, and run 19
-was within 2% of both sets. Its rows named ``azurite_ame_compact`` hold the
-compact configuration's figures, written in run 20, and run 21 was held to
-them. Its rows named ``azurite_ame_compact_hold`` hold release 2.1's, written
-in run 23, and run 24 was held to them.
+was within 2% of both sets. Release 2.1's figures, written in run 23 under
+its configuration's name, are now the rows named ``azurite_ame``, the one
+configuration of the block since release 2.2, and run 26 was within 2% of
+them.
 
 RTL freeze
 ----------
