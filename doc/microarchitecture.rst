@@ -10,9 +10,9 @@ ring node, which runs on ``ring_clk``.
 Units
 -----
 
-======================== ===================================================================
+======================== ========================================================================
 Module                   Function
-======================== ===================================================================
+======================== ========================================================================
 ``azurite_ame``          top: ports, reset synchronizers, clock gates, stores, wiring
 ``ame_west_port``        descriptor, reference and original input registers, ping-pong fill
 ``ame_sequencer``        CU start, passes, stop rule, vector update, result
@@ -34,7 +34,7 @@ Module                   Function
 ``ame_reset_sync``       three-stage reset synchronizer with a test bypass
 ``ame_sync``             bit synchronizer
 ``ame_clock_gate``       ICG cell wrapper
-======================== ===================================================================
+======================== ========================================================================
 
 Common conventions
 ------------------
@@ -55,18 +55,18 @@ CU parameters
 
 The sequencer holds these for the running CU and drives them to every unit.
 
-=================== ====== ==========================================================
-Signal              Width  Meaning
-=================== ====== ==========================================================
-``cu_width_code``   2      W = 16 << code (0 to 2)
-``cu_height_code``  2      H = 16 << code
-``cu_model6``       1      6-parameter model
-``cu_base_slot``    8      prediction slot of subblock 0
-``cu_bank``         1      ping-pong half of the reference and original stores
-``cu_first_pass``   1      the pass is the CU's first
-``cu_solve``        1      the pass ends with a solve (0 on the fourth pass)
-``cu_v0x`` ... ``cu_v2y`` 16 each  vectors of this pass
-=================== ====== ==========================================================
+========================= ======= ==========================================================
+Signal                    Width   Meaning
+========================= ======= ==========================================================
+``cu_width_code``         2       W = 16 << code (0 to 2)
+``cu_height_code``        2       H = 16 << code
+``cu_model6``             1       6-parameter model
+``cu_base_slot``          8       prediction slot of subblock 0
+``cu_bank``               1       ping-pong half of the reference and original stores
+``cu_first_pass``         1       the pass is the CU's first
+``cu_solve``              1       the pass ends with a solve (0 on the fourth pass)
+``cu_v0x`` ... ``cu_v2y`` 16 each vectors of this pass
+========================= ======= ==========================================================
 
 ``pass_start`` is a pulse that starts a pass. The parameters are stable from
 that cycle until the pass ends.
@@ -74,9 +74,9 @@ that cycle until the pass ends.
 Front end (vector stage, fetch, interpolator)
 ---------------------------------------------
 
-=========================== ====== ===== ===============================================================
+=========================== ====== ===== ====================================================================
 Signal                      Width  Dir   Meaning
-=========================== ====== ===== ===============================================================
+=========================== ====== ===== ====================================================================
 ``next_slot``               8      out   prediction slot of the next subblock to issue
 ``issue_enable``            1      in    slot ``next_slot`` may be written; issue only while it is high
 ``ref_read_valid``          1      out   read the four macros of bank ``cu_bank``
@@ -88,10 +88,13 @@ Signal                      Width  Dir   Meaning
 ``pred_write_data``         56     out   four 14-bit samples, column 0 in the low bits
 ``sb_written``              1      out   pulse: all four rows of the next subblock (raster order) are written
 ``front_idle``              1      out   no subblock of the pass is in flight or left to issue
-=========================== ====== ===============================================================
+=========================== ====== ===== ====================================================================
 
 The vector stage computes ``ox`` and ``oy`` on the first pass of a CU and holds
-them for its later passes. ``issue_enable`` is used in the cycle in which it is
+them for its later passes. Its sums start with 63 in place of the half step of
+64, which rounds a positive tie toward zero, and a negative sum whose low seven
+bits are all ones adds one as a carry into the phase and the window position,
+so every point rounds as the specification's Vector stage does. ``issue_enable`` is used in the cycle in which it is
 given, so it must depend on the registered ``next_slot`` alone. ``sb_written``
 is high in the cycle of the subblock's row 3 write. ``front_idle`` is a
 register: it falls in the cycle after ``pass_start`` and rises in the cycle
@@ -104,29 +107,29 @@ phases) to the interpolator.
 Back end (gradient, accumulators, solver)
 -----------------------------------------
 
-=========================== ====== ===== ===============================================================
-Signal                      Width  Dir   Meaning
-=========================== ====== ===== ===============================================================
-``sb_written``              1      in    from the front end
-``pred_read_valid``         4      out   read request on each prediction macro
-``pred_read_slot``          32     out   slot for each macro
-``pred_read_grant``         4      in    the request is taken this cycle (no write to that macro)
-``pred_read_data``          224    in    each macro's capture register, three cycles after a granted request
-``orig_read_valid``         1      out   read the four original macros of bank ``cu_bank``
-``orig_read_addr``          8      out   subblock index, which is the address in every macro
-``orig_read_data``          256    in    word of each macro, four cycles after the request
-``pass_done``               1      out   pulse: the pass's sums are complete, and so is its solve if ``cu_solve``
-``pass_cost``               27     out   sum of ``|16 O - P|``, valid with ``pass_done``
-``update_zero``             1      out   every used update component is zero
+============================ ======= ==== ========================================================================
+Signal                       Width   Dir  Meaning
+============================ ======= ==== ========================================================================
+``sb_written``               1       in   from the front end
+``pred_read_valid``          4       out  read request on each prediction macro
+``pred_read_slot``           32      out  slot for each macro
+``pred_read_grant``          4       in   the request is taken this cycle (no write to that macro)
+``pred_read_data``           224     in   each macro's capture register, three cycles after a granted request
+``orig_read_valid``          1       out  read the four original macros of bank ``cu_bank``
+``orig_read_addr``           8       out  subblock index, which is the address in every macro
+``orig_read_data``           256     in   word of each macro, four cycles after the request
+``pass_done``                1       out  pulse: the pass's sums are complete, and so is its solve if ``cu_solve``
+``pass_cost``                27      out  sum of ``|16 O - P|``, valid with ``pass_done``
+``update_zero``              1       out  every used update component is zero
 ``update_dv0x`` ... ``dv2y`` 16 each out  update of each vector component, valid with ``pass_done``
-=========================== ====== ===== ===============================================================
+============================ ======= ==== ========================================================================
 
 Inside the back end the gradient stage feeds the accumulators, and the
 accumulators feed the solver.
 
-=========================== ====== ===================== ==============================================
+=========================== ====== ===================== ======================================================
 Signal                      Width  From, to              Meaning
-=========================== ====== ===================== ==============================================
+=========================== ====== ===================== ======================================================
 ``sample_valid``            1      gradient, accumulator two samples' terms are valid
 ``sample_last``             1      gradient, accumulator the last samples of the pass
 ``sample_phi``              168    gradient, accumulator regressors, lane ``l`` term ``t`` at bit ``84l + 14t``
@@ -134,7 +137,7 @@ Signal                      Width  From, to              Meaning
 ``sample_magnitude``        28     gradient, accumulator ``|e|`` of each lane
 ``sums_valid``              1      accumulator, solver   the pass's sums are complete
 ``sums``                    1080   accumulator, solver   upper triangle of M in row order, then r
-=========================== ====== ===================== ==============================================
+=========================== ====== ===================== ======================================================
 
 ``pass_cost`` comes from ``ame_accumulator``, and ``pass_done`` and the
 updates from ``ame_solver``. A pending prediction read request holds until it is granted. The gradient stage
@@ -186,6 +189,13 @@ Signal                      Width  Dir   Meaning
 ``bist_cycles``             14     out   cycles from the first BIST access to done
 ``bist_done``               1      out   pulse at the end of the test
 =========================== ====== ===== ===============================================================
+
+``ame_mbist`` judges ``block_idle`` only from the third cycle after it leaves
+idle, because ``desc_ready`` falls one cycle after ``bist_close`` and
+``block_idle`` is a register. A descriptor taken in those cycles then shows in
+``block_idle``, and the test waits for it. The register block reads done from
+``bist_done`` as well as from its held bit, so ``BIST_STATUS`` goes from
+running to done in one cycle.
 
 The 20 sticky fail bits of the wrappers go to the register block. The field
 layout of ``bist_command`` is private to ``ame_mbist`` and
