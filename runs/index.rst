@@ -79,9 +79,11 @@ command, and later whole runs are held to it: runs 12, 14 and 17 were within
 2% of every figure. Its rows named ``azurite_ame_eco`` hold the ECO
 configuration's figures, written in run 18 from its first layout, and run 19
 was within 2% of both sets. Release 2.1's figures, written in run 23 under
-its configuration's name, are now the rows named ``azurite_ame``, the one
+its configuration's name, became the rows named ``azurite_ame``, the one
 configuration of the block since release 2.2, and run 26 was within 2% of
-them.
+them. A whole sign-off of run 26's layout with ``--record`` (no release bars,
+``SIGNOFF PASS azurite_ame: 28 passed``, record not applicable) then wrote
+release 2.2's own figures into those rows, with the same values as run 26's.
 
 RTL freeze
 ----------
